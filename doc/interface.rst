@@ -1,0 +1,211 @@
+.. ===========================================================================
+.. interface.rst : ports, transfers and registers of attn_array
+.. ===========================================================================
+
+==========================
+Attention Array Interface
+==========================
+
+1 Ports
+=======
+
+Every port of ``attn_array`` is listed in the following table. All ports but
+the ring's are timed on clk. Multi-bit elements are little-endian: element e
+of a key or value row is ``key_data[8e+7:8e]``.
+
+============== ===== ======= ======== ==================================================
+Port           Dir   Width   Clock    Function
+============== ===== ======= ======== ==================================================
+clk            in    1                core clock, 850 MHz
+rst_n          in    1       clk      synchronous reset, active low
+key_valid      in    1       clk      key row offered
+key_data       in    512     clk      64 E4M3 key elements
+key_scale      in    6       clk      key scale exponent, two's complement
+key_ready      out   1       clk      key row accepted when valid and ready
+value_valid    in    1       clk      value row offered
+value_data     in    512     clk      64 E4M3 value elements
+value_scale    in    6       clk      value scale exponent
+value_ready    out   1       clk      value row accepted when valid and ready
+query_valid    in    1       clk      query beat offered
+query_slot     in    3       clk      slot written by the beat
+query_data     in    256     clk      four query words
+query_scale    in    6       clk      query scale exponent of the slot
+query_ready    out   1       clk      query beat accepted when valid and ready
+out_valid      out   1       clk      output beat offered
+out_data       out   256     clk      eight FP32 outputs, or the statistics
+out_last       out   1       clk      statistics beat, last of the group
+out_ready      in    1       clk      output beat taken when valid and ready
+seq_start      in    1       clk      start a group
+seq_slot       in    3       clk      query slot of the group
+seq_keys       in    15      clk      number of keys of the group, minus one
+seq_ready      out   1       clk      start accepted when seq_start and seq_ready
+seq_done       out   1       clk      one-cycle pulse, the group's outputs are buffered
+ring_clk       in    1                register ring clock, 100 MHz, asynchronous
+ring_rst_n     in    1       ring_clk synchronous reset of the ring slice, active low
+ring_id        in    7       ring_clk this core's ring address, static
+ring_in_valid  in    1       ring_clk message from the previous slice
+ring_in_write  in    1       ring_clk write (1) or read (0)
+ring_in_resp   in    1       ring_clk message already answered
+ring_in_id     in    7       ring_clk target slice
+ring_in_addr   in    4       ring_clk register address
+ring_in_data   in    32      ring_clk write data or read data
+ring_out_*     out           ring_clk the same seven fields toward the next slice
+scan_en        in    1       both     scan shift enable
+scan_in        in    37      both     scan chain inputs
+scan_out       out   37      both     scan chain outputs
+============== ===== ======= ======== ==================================================
+
+2 Transfers
+===========
+
+2.1 Handshake
+-------------
+
+Every stream transfers a beat in a cycle in which valid and ready are both
+high at the rising edge of clk. The array's ready outputs and ``out_valid``
+come straight from flip-flops. ``out_valid`` stays high, with ``out_data``
+and ``out_last`` unchanged, until the beat is taken. A source may raise or
+drop valid in any cycle, and its data needs to be valid only in a cycle of
+transfer.
+
+2.2 Start and done
+------------------
+
+A group starts when ``seq_start`` and ``seq_ready`` are both high. The group
+takes its queries from slot ``seq_slot`` and consumes exactly
+``seq_keys + 1`` key rows and as many value rows. ``seq_ready`` is low from
+the cycle after an accepted start until the cycle after the group's
+``seq_done`` pulse, while the ring register CONTROL.HOLD is set, and during
+and after reset as section 5 gives. A ``seq_start`` that is not accepted
+has no effect, and a source keeps it high until accepted.
+
+2.3 Query load
+--------------
+
+A slot is loaded by eight beats in order. Beat b of a slot carries words
+4b to 4b + 3 of the slot, word ``4b + i`` in ``query_data[64i+63:64i]``.
+Each slot keeps its own beat counter, which advances with each accepted beat
+and restarts after the eighth beat and on rst_n. Within word w, byte lane
+``2r`` (bits ``16r+7:16r``) holds element w of query row r and lane
+``2r + 1`` (bits ``16r+15:16r+8``) holds element ``63 - w``.
+
+================= ========== ===============================
+Word w of a slot  Byte lane  Element
+================= ========== ===============================
+0 to 31           2r         row r, element w
+0 to 31           2r + 1     row r, element 63 - w
+================= ========== ===============================
+
+Every beat also writes ``query_scale`` as the slot's scale. A beat takes four
+cycles to write, so ``query_ready`` is low for at least three cycles after
+each accepted beat. ``query_ready`` is also low from the cycle after an
+accepted start until the fill has read all 32 words.
+
+2.4 Key and value streams
+-------------------------
+
+Key rows are accepted only while a group is in its streaming phase, after its
+fill has reached every PE, until ``seq_keys + 1`` rows have been taken, and
+only while the p FIFO can take every key in flight. Value rows are accepted
+while the p FIFO holds an entry and until ``seq_keys + 1`` rows have been
+taken. Key row i and value row i of a group belong together. Rows offered
+outside these windows wait.
+
+2.5 Output stream
+-----------------
+
+Each group sends 33 beats, in group order. Beats 0 to 31 carry the outputs:
+beat k holds row ``k / 8``, elements ``8 (k mod 8)`` to ``8 (k mod 8) + 7``,
+element ``8 (k mod 8) + i`` in ``out_data[32i+31:32i]``. Beat 32 carries the
+statistics with ``out_last`` high. Its 64-bit lane r holds the statistics of
+row r as follows.
+
+============ =================================================
+Bits of lane Field
+============ =================================================
+31:0         m, sign-extended to 32 bits
+57:32        l, 26-bit unsigned, LSB 2^-9
+62:58        zero
+63           NaN flag of the row (section 2.8 of the plan)
+============ =================================================
+
+3 Shared Resources
+==================
+
+Wherever requests can meet on one address or resource, the outcome is as
+follows.
+
+===================================== =================================================================
+Requests                              Outcome
+===================================== =================================================================
+query load against the fill           the fill wins; a beat accepted in or before the cycle of the
+                                      accepted start belongs to that group, and the fill starts once
+                                      its words have landed; query_ready is low during the fill
+load into the slot of a running group allowed once the fill has read the slot; the running group
+                                      keeps the queries that it filled
+load into a slot being filled         cannot occur, as query_ready is low during the fill
+drain write against output read       the write wins, the read waits; the beat order is unchanged
+drain of a group against a full half  the drain waits until the half's previous group has been sent
+seq_start while a group runs          not accepted; seq_ready is low
+seq_start in the first cycle after    not accepted; seq_ready is low until section 5 allows it
+reset
+ring write against its own read       messages are handled in ring order, one per ring_clk cycle
+===================================== =================================================================
+
+4 Register Ring
+===============
+
+The ring carries one message per ring_clk cycle with no flow control. The
+slice registers every message and forwards it on ``ring_out_*`` one cycle
+later. A message with ``valid`` high, ``resp`` low and ``id`` equal to
+``ring_id`` is answered: a write updates the register and a read replaces
+``data`` with the register's value, and both leave with ``resp`` high. A read
+of an unused address returns zero, and a write to it or to a read-only
+register changes nothing. Every other message passes unchanged.
+
+============ ====== ======== ======= ===================================================
+Address      Name   Access   Reset   Function
+============ ====== ======== ======= ===================================================
+0            CONTROL RW      0       bit 0 HOLD: seq_ready is held low while set
+1            STATUS RO       0       bit 0 BUSY, bit 1 OUT_PENDING, bits 7:4 NaN flags
+                                     of the last group's rows
+2            GROUPS RO       0       groups done since rst_n, wraps at 2^32
+3            CYCLES RO       0       cycles from the last group's start to its done
+4            SCRATCH RW      0       no effect on the array
+============ ====== ======== ======= ===================================================
+
+STATUS, GROUPS and CYCLES live in the clk domain and reach the ring slice as a
+snapshot through a four-phase handshake, renewed about every eight ring_clk
+cycles, so a read returns a value at most about 160 ns old. CONTROL crosses
+the other way in the same manner and takes effect in the clk domain within
+about 160 ns of its write.
+
+5 Resets
+========
+
+Both resets are synchronous and active low, and either may be asserted alone.
+
+=========== ================= =================================================================
+Reset       Minimum length    Effect
+=========== ================= =================================================================
+rst_n       64 clk cycles     abandons the group in progress and any unsent output, empties the
+                              p FIFO, restarts every slot's beat counter and clears its scale;
+                              the SRAM contents are kept; the ring slice keeps its registers,
+                              and its STATUS, GROUPS and CYCLES show the reset values after the
+                              next snapshot
+ring_rst_n  8 ring_clk cycles clears CONTROL and SCRATCH, drops any message in the slice; the clk
+                              domain keeps running and sees HOLD clear after the next transfer
+=========== ================= =================================================================
+
+rst_n reaches the farthest register through a pipeline of four registers,
+and its clk-side handshake logic must stay in reset until the ring side has
+answered a request in flight (about 30 clk cycles), so 64 cycles leaves a
+margin of about twice that. ring_rst_n needs two ring_clk cycles for its own
+register and one more for the clk-side handshake to settle.
+
+No port accepts a transfer while the logic behind it is in reset. The ready
+outputs (key_ready, value_ready, query_ready, seq_ready) are low while rst_n
+is low and for the first 8 cycles in which it is sampled high. out_valid and
+seq_done are low over the same cycles. ``ring_out_valid`` is low while
+ring_rst_n is low and in the first ring_clk cycle after, and messages that
+arrive then are dropped.

@@ -1,0 +1,24 @@
+# attn_tile: the specification's limits for the hardened tile
+kind = "block"
+kit = "asap7"
+cells = 52000                      # twice the planned 26,000 of a tile
+
+# Clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176                  # 850 MHz
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                   # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.035]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[limits]
+ir_drop_pct = 0.5                  # of the 2% in all, with 1.5% at the top
