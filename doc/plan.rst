@@ -363,3 +363,397 @@ pin in the ring slice. rst_n forces every clock gate open, so the reset
 reaches every gated register. The modes are ``func`` and ``shift``. Every
 flip-flop is a scan flip-flop; ``scan_en`` drives every scan enable and the
 test enable of every clock gate.
+
+6 Size
+======
+
+The planned cells of each unit are listed in the following table. They are
+planning estimates, and the first synthesis of each level will replace them.
+Its cell counts by module will be recorded in this section beside the
+estimates.
+
+============== ==================== ======= ==============
+Unit           Module               Level   Planned cells
+============== ==================== ======= ==============
+PE             attn_pe              tile    1,400
+Tile network   attn_tile            tile    3,600
+Tile           attn_tile            tile    26,000
+Edge unit      attn_edge            top     900 each
+Normalizer     attn_norm, attn_div  top     6,500
+North entry    attn_entry           top     3,000
+Query buffer   attn_query_buf       top     800
+Output buffer  attn_out_buf         top     1,200
+Sequencer      attn_seq             top     800
+p FIFO         attn_pfifo           top     2,700
+Ring slice     attn_ring            top     700
+Top level      attn_array           top     about 19,700
+============== ==================== ======= ==============
+
+A tile holds sixteen PEs and the tile network (16 x 1,400 + 3,600 = 26,000).
+The units of the top level add up to 19,300 with four edge units. The top is
+planned at about 19,700 cells outside the tiles, which leaves about 400 for
+the reset pipeline, the port enables and the other logic between units. The
+sixteen tiles and the top come to about 435,700 cells.
+
+The tile is planned with ``ROWS`` = 2. If the first synthesis of the tile runs
+far above 26,000 cells, ``ROWS`` is set to 1. That halves the group to two
+queries and brings the tile back near its planned size, and the floorplan
+below then still holds.
+
+7 Floorplan
+===========
+
+7.1 Tile
+--------
+
+The tile is a square of about 73 x 73 um. Its 26,000 cells at an average of
+about 0.119 um2 each take about 3,090 um2, and at the starting utilization of
+58% they need about 5,330 um2 of core, which is 73.0 um on a side. The average
+cell area is a planning estimate.
+
+7.2 Top
+-------
+
+The top is a rectangle of about 4:1. The spine runs down the center, and each
+side holds two rows of four tiles. The core is built up as the following table
+shows.
+
+============== ============== ============================================
+Dimension      Size           Made of
+============== ============== ============================================
+Core width     646 um         2 x (4 tiles of 73 um + 3 channels of 4 um)
+                              and the 38 um spine
+Core height    160 um         north strip 6 um, tile row 73 um, mid
+                              channel 8 um, tile row 73 um
+Die            660 x 162 um   the core and a margin of a few micrometres
+============== ============== ============================================
+
+The ratio is about 4.1 to 1, and every size here follows from the estimates.
+The channels between tile columns are planned at 4 um (at most 10 um). They
+hold no cells and carry only the wires that cross them. The north strip holds
+the registers of the north entry directly under the key and value pins of each
+tile column. The mid channel carries the clock trunk of the south row and the
+key and value hops from the north row to the south row.
+
+Tile instance t (0 to 15) stands on side t / 8 (0 west, 1 east), in tile row
+(t / 4) mod 2 (0 north, with query rows 0 and 1) and at rank t mod 4 + 1 from
+the spine. Reports that list tiles use this number.
+
+7.3 Utilization
+---------------
+
+Utilization at the top is the area of the top-level standard cells over the
+top-level placement area. That area is the core less the tile footprints, the
+SRAMs with their halos and the channels. The north strip and the mid channel
+count as channels, because their widths are set by the pins and the clock
+trunk and not by cells. What remains is the spine less its SRAMs. The cells of
+the north entry placed in the strip still count toward the top.
+
+The 19,700 cells of the top take about 2,340 um2, which at the starting 54%
+needs about 4,340 um2. The two SRAMs (16.72 x 42.0 um each) with a halo of
+about 1 um take about 1,650 um2 more. Over the core height of 160 um that
+gives 37.4 um, which is rounded up to a spine of 38 um.
+
+Counted flat, the cells of the tiles and the top and both SRAMs take about
+53,200 um2, which is about 51% of the core and 50% of the die. This figure is
+derived only and binds nothing.
+
+7.4 Macros
+----------
+
+The tiles and the SRAMs are placed as the following table gives. Each SRAM
+stands against one side of the spine with a halo of about 1 um, turned so that
+its pin edge (west in R0) faces the logic of the spine.
+
+============== ================================ ==============================
+Macro          Place                            Orientation
+============== ================================ ==============================
+East tiles     two rows of four, east of spine  R0
+West tiles     two rows of four, west of spine  MY, so the inner edge faces
+                                                the spine
+Query SRAM     north end of the spine           R0 on the east side of the
+                                                spine, MY on the west side
+Output SRAM    south end of the spine           as the query SRAM
+============== ================================ ==============================
+
+7.5 Pins
+--------
+
+The pins of the top are placed as follows, all of them on M5.
+
+========================================== ====== ====================================
+Pins                                       Edge   Place
+========================================== ====== ====================================
+key_data, value_data                       north  above the tile column that each
+                                                  element feeds, element e above
+                                                  column e / 8 from the west
+key_valid, key_scale, key_ready            north  center, over the spine
+value_valid, value_scale, value_ready      north  center, over the spine
+clk, rst_n, query_*, seq_*                 north  center, over the spine
+out_*, ring_*                              south  center, under the spine
+scan_en, scan_in, scan_out                 south  spread along the edge
+========================================== ====== ====================================
+
+The pins of the tile are placed as follows, with edges named in the frame of
+the tile (R0, inner edge west). Each output lies at the same offset as the
+matching input on the opposite edge, so that abutting pins line up straight
+across a channel. The pins of a row on the inner and outer edges lie at the
+height of that row's PEs.
+
+============== =============================================== =========
+Edge           Pins                                            Layer
+============== =============================================== =========
+North          clk (middle of the edge), key_in,               M5
+               key_in_valid, value_in, value_in_valid
+South          key_out, key_out_valid, value_out,              M5
+               value_out_valid below their inputs, and
+               rst_n, scan_en, scan_in, scan_out spread
+Inner (west)   score_out, score_out_valid, bcast_in            M4
+Outer (east)   score_in, bcast_out                             M4
+Supply         VDD, VSS                                        M6
+============== =============================================== =========
+
+8 Tile Port Budgets
+===================
+
+The tile is timed alone, so each hop between tiles is split between the tile
+that launches it and the tile that captures it. A hop has one core period less
+the setup uncertainty (1,176 - 35 = 1,141 ps). Budgets count from the mean
+clock arrival at the registers of the tile, and the offset of a port register
+from that mean therefore lies inside the share of its tile. The budgets of the
+functional mode are listed in the following table.
+
+==================================================== ========= ======== ================
+Ports                                                Direction Delay    Left in the tile
+==================================================== ========= ======== ================
+key_in, key_in_valid, value_in, value_in_valid       in        600 ps   541 ps
+bcast_in, rst_n, scan_en, scan_in                    in        600 ps   541 ps
+key_out, key_out_valid, value_out, value_out_valid   out       600 ps   541 ps
+bcast_out, scan_out                                  out       600 ps   541 ps
+score_in                                             in        200 ps   941 ps
+score_out, score_out_valid                           out       950 ps   191 ps
+==================================================== ========= ======== ================
+
+A key, value or broadcast hop runs from a register at one edge, across the tile
+(about 73 um) and a channel, into the register at the neighbour's pin. The
+launching tile keeps 541 ps for the clock-to-output time and the wire across
+the tile, and the capturing tile needs only the setup of its pin register.
+The two shares add up to 1,082 ps and leave 59 ps for the channel, which is
+4 um on the broadcast path and 8 um on the hop from the north row to the
+south row.
+
+The score hop carries its logic on the capturing side. Because score_out
+leaves a register at the pin, 191 ps covers its clock-to-output time and the
+output buffer, and the neighbour gets 941 ps from score_in through its row adder into
+its score_out register. The shares add up to 1,132 ps and leave 9 ps for the
+4 um channel. The drain uses the same ports and budgets.
+
+rst_n reaches all sixteen tiles from the register at the pin. At the top that
+wire runs up to about 300 um to the outer tiles, within the 600 ps that the
+tile leaves outside. In the shift mode each tile port has 4.0 ns in and out.
+
+Hold across a hop depends on the clock of the neighbour, which a run of the
+tile alone cannot see. It is checked in flat timing at the fast corner,
+together with these budgets.
+
+9 Clock Tree
+============
+
+The clock enters at the clk pin at north center and runs down the spine to a
+branch point, which drives two trunks with equal delay. One trunk runs along
+the north strip to the clock pins of the north tile row, and the other along
+the mid channel to those of the south row. With the clock pin of each tile at
+the middle of its north edge, the taps lie about 56, 133, 210 and 287 um from
+the center on each side, and the far tiles of the south row stand about
+370 um from the clk pin along the route.
+
+Each trunk is a balanced tree that reaches its eight tile pins with equal wire
+and buffer delay, so the near tiles are padded to the far ones. The trunks are
+routed on M6 and M7, and their buffers stand in the north strip, the mid
+channel and the spine, since the plain channels hold no cells. The registers
+of the north strip and the spine and both SRAMs get local trees below the same
+taps, balanced to the tile insertion. The registers that feed the tiles and
+those on the port paths of the top are then clocked with the tile flops.
+
+Insertion delay must be at most 595 ps and skew within 100 ps at the slow and
+fast corners, measured flat from the clk pin to each flip-flop and SRAM clock
+pin. At both levels the registers on port paths must lie within 59 ps (5% of
+the period) of the mean arrival. The budget at the slow corner is split as
+follows.
+
+=========================================== ================== ========
+Part                                        Insertion          Skew
+=========================================== ================== ========
+Top trunk, clk pin to the tile clock pins   300 ps             20 ps
+Tile tree, clock pin to the slowest flop    250 ps             40 ps
+Local trees of the strip, spine and SRAMs   balanced to tiles  30 ps
+Margin                                      45 ps              10 ps
+Total                                       595 ps             100 ps
+=========================================== ================== ========
+
+ring_clk drives only the ring slice at south center, and its small tree is
+held to the same insertion and skew limits. The measured insertion delay of
+clk is handed to core integration as the clock latency of the block, since the
+shared buffer and the writeback unit of the core balance to it.
+
+10 Power Grid and IR Drop
+=========================
+
+The grid of each level uses the layers in the following table.
+
+====== ============= ==========================================================
+Level  Layers        Use
+====== ============= ==========================================================
+Tile   M1, M2        rails of the cell rows
+Tile   M5, M6        straps, with the supply pins on M6
+Top    M1, M2        rails of the spine, the north strip and the mid channel
+Top    M5, M6        straps over the same areas, with M5 crossing the M4
+                     supply pins of the SRAMs
+Top    M7            straps over the tiles and the spine, joined to the M6
+                     supply pins of the tiles
+Top    M8, M9        mesh
+====== ============= ==========================================================
+
+The supply enters from bumps on M9. The bumps of each rail are 50 um apart,
+about 13 by 3 of each rail over the die, and each is modelled by source points
+on the M9 straps under a 16 um pad.
+
+The static drop of each rail is shared between the levels as the following
+table gives, and the two limits add up to the required 2%.
+
+====== ======= ===================================================== ===========================
+Level  Limit   Load                                                  Sources
+====== ======= ===================================================== ===========================
+Tile   0.5%    the power of the tile in the workload run             the M6 supply pins of the
+                                                                     tile
+Top    1.5%    the top-level cells, each SRAM at 4 mW, and the       the bump model above
+               power of each tile in the workload run, applied at
+               its M6 supply pins
+====== ======= ===================================================== ===========================
+
+The drop run of the top must load the grid with the power of each of the
+sixteen tiles, and it fails if any tile has none. A tile enters the top as an
+extracted timing view, which carries no power, and without this load the main
+current through M7 to M9 would go uncounted while both levels pass. The power
+of the tile and of the top comes from the workload run (section 12) and will
+be recorded here after the first routed run of each level.
+
+11 Scan and Test
+================
+
+The design has full scan, with the scan flip-flops, the scan enable and the
+SRAM guard that sections 4 and 5 give. The chains are listed in the following
+table.
+
+========= ================================ ========= ==========================================
+Chains    Ports                            Clock     Contents
+========= ================================ ========= ==========================================
+0 to 31   scan_in[31:0], scan_out[31:0]    clk       two for each tile, tile t on 2t and 2t + 1
+32 to 35  scan_in[35:32], scan_out[35:32]  clk       the top-level registers on clk
+36        scan_in[36], scan_out[36]        ring_clk  the ring slice
+========= ================================ ========= ==========================================
+
+Each chain has a port pair of its own, 37 in all, and no chain mixes clocks.
+The chains are stitched by location after the first global placement, the two
+of the tile inside the tile and the five of the top at the top. No chain ends
+on the first stage of a synchronizer, so that the first stage drives only the
+second. scan_en reaches each scan enable and clock gate through a buffer tree.
+
+12 Verification
+===============
+
+The reference model implements the formats and rules of section 2 exactly, and
+the testbench checks each output beat and statistics beat against it bit for
+bit. The testbench is written from this specification and the Attention Array
+Interface, and it checks the handshake and ready rules of each port as that
+document states them. Its runs are selected by ``+test=NAME`` and are listed
+in the following table.
+
+=========== ==================================================================
+Run         What it shows
+=========== ==================================================================
+workload    Sustained groups of 1,024 keys with all streams at full rate. It
+            prints the group cycles against the bound of section 3.7 and
+            gives the activity for power and for the drop runs.
+random      Random operands, scales, slots, group sizes and valid and ready
+            gaps on each stream, checked bit-exact.
+reset_core  rst_n alone at its minimum length, from a random start state and
+            in mid-traffic (in the fill, at key 500, in the drain and in the
+            output stream), then an access in the first cycle after it ends
+            and a full group checked bit-exact.
+reset_ring  ring_rst_n alone at its minimum length, in mid-message and in
+            each cycle of a crossing transfer, with groups running on clk.
+reset_both  Both resets at their minimum lengths, together and overlapping,
+            from a random start state and in each cycle of a crossing.
+corners     Edge cases of the formats: NaN operands, extreme scales, score
+            saturation, each p threshold and the tie at 2^-10, and a group
+            whose scores all lie below -20.
+long        Groups of 32,768 keys, among them equal scores that hold p at 2.0
+            and take l to its largest value.
+review      The cases of the design review: a single nonzero key row and
+            value row seen in each PE, a query beat in the cycle before
+            seq_start, a value stream stalled at the end of a group, and the
+            element order of query words and output beats.
+ring        Reads and writes of each ring register, messages for other
+            slices, unused addresses, and the effect of CONTROL.HOLD.
+=========== ==================================================================
+
+Sign-off covers the testbench on the RTL and the netlists, equivalence,
+crossings, timing in both modes at both corners, the layout, the grid and the
+drop. The remaining checks are scripts kept in the project, listed in the
+following table.
+
+======================= ===================================================== ===================
+Script                  Measures                                              Limit
+======================= ===================================================== ===================
+Scan shift simulation   a pattern through each of the 37 chains in the        each bit out as
+                        shift mode, and the query slots afterwards            shifted in, slots
+                                                                              unchanged
+Four-state simulation   the control outputs after rst_n, from unknown state   none unknown
+Flat timing             worst accumulator-loop slack of each tile instance,   slack not negative
+                        the loops of the edge units, the hop paths, and hold
+                        of the entry-to-tile paths at the fast corner
+Insertion and skew      flat, at both corners, from the clk pin to each       595 ps, 100 ps
+                        flip-flop and SRAM clock pin
+Utilization             tile and top as section 7.3 defines them, and the     58% and 54% at
+                        flat figure                                           the floorplan
+Channels                width of the plain channels and any cell in them      10 um, no cell
+SLVT share              share of SLVT cells in the tile and in the top level  35%
+Floorplan check         utilization, keep-outs, pin sides, macro orientation, as sections 7, 10
+                        chains and routing layers of the placed design        and 11
+======================= ===================================================== ===================
+
+Until the first synthesis and placement, each size, area, delay and drop in
+this plan is an estimate.
+
+13 Known Risks
+==============
+
+The main risks of the plan and the answer to each are listed in the following
+table.
+
+================ ==============================================================
+Risk             Description and answer
+================ ==============================================================
+Accumulator loop The loop repeats 256 times and must close in each instance
+                 under the SLVT cap. Each PE is placed as a compact group, the
+                 shift is decoded a stage early, the loop is held to about 60%
+                 of the period in synthesis, and LVT is used first, with SLVT
+                 only on loop cells. No multicycle path or retiming crosses the
+                 loop, and flat timing reports its slack for each tile.
+Fan-out of p     p and the shift reach 32 PEs a row across four tiles. One
+                 register per tile hop and a local copy for each pair of PEs
+                 keep each net within one tile.
+Clock distance   The far tiles stand over 350 um from the clk pin. Two balanced
+                 trunk trees with a balanced branch point pad the near tiles to
+                 the far ones, and the tile tree is held to 250 ps.
+Accept flag      The accept flag of the north entry spans the die width. The
+                 data is captured without an enable, and the flag is registered
+                 at the spine and buffered along the strip.
+Group budget     The budget of section 3.7 leaves about 40 cycles. The fill and
+                 drain rates follow the SRAM width, and the workload run checks
+                 the bound on each landing.
+SRAM views       Both SRAMs have a typical-only timing view. Their paths carry
+                 the derate for such a view, and their figures are marked as
+                 estimates.
+================ ==============================================================

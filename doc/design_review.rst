@@ -1,0 +1,173 @@
+.. ===========================================================================
+.. design_review.rst : review findings of the plan and their fixes
+.. ===========================================================================
+
+===========================
+Design Review of the Plan
+===========================
+
+1 Review
+========
+
+The plan was reviewed against the requirements before design work began. The
+review worked concrete cases through the plan step by step, recomputed its
+area, timing, clock and power budgets, and kept only faults that it could show
+with a failing case. A second reading of the plan then added S1 and S2. Each
+fault was fixed in the plan. Section numbers in the table are those of the
+plan unless the Attention Array Interface is named.
+
+A finding is serious where the plan as written would give a wrong result or
+miss a limit in ordinary operation. It is minor where the fault lies at an
+extreme of the formats, in a missing estimate, or in a rule that the plan
+implied but did not state.
+
+2 Findings
+==========
+
+The findings, their fixes and the runs that cover them are listed in the
+following table. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a register at each tile pin, the score chain takes two cycles a
+       hop while the key skew gives one. With each query element 1.0, key 0
+       all 1.0 and the other keys zero, each half-row score reads 16 for keys
+       0 to 3 in place of 64 for key 0. p and v also meet a cycle apart per
+       tile, and the south row runs two cycles late.
+     - serious
+     - Exactly one register per hop. key_in, value_in and bcast_in are
+       captured at the pin, score_out leaves a register at the pin, score_in
+       feeds the row adder, and the outputs are driven from the input
+       registers (section 3.2).
+     - review, with one nonzero key row and value row checked in each PE of
+       both tile rows and both sides. Flat timing of the hop paths. Not run
+       yet.
+   * - R2
+     - The north strip registers, clocked from the bare trunk, arrive about
+       50 ps after the tap while the tile flops arrive about 250 ps after it.
+       Skew reaches about 200 ps, about 1,040 entry-to-tile paths miss hold by
+       about 100 ps at the fast corner, and the port registers spread past
+       59 ps of the mean.
+     - serious
+     - The strip registers get local trees balanced to the tile insertion
+       below the same tap, as the spine and the SRAMs do (section 9).
+     - Insertion and skew script at both corners, the clocks check of
+       sign-off, and hold of the entry-to-tile paths in flat timing. Not run
+       yet.
+   * - R3
+     - Taps at about 58, 135, 212 and 289 um along a repeated linear trunk
+       (0.32 to 0.42 ps/um at the slow corner) spread the tile clock pins by
+       74 to 97 ps, which leaves almost none of the 100 ps of skew to the tile
+       trees.
+     - serious
+     - Each trunk is a balanced tree with the near tiles padded to the far
+       ones. Skew is split into 20 ps at the taps, 40 ps in the tile, 30 ps in
+       the local trees and 10 ps of margin (section 9).
+     - Insertion and skew script, flat from the clk pin, at both corners. Not
+       run yet.
+   * - R4
+     - Sixteen tiles of about 3,090 um2 of cells, the cells of the spine and
+       both SRAMs take about 52,900 um2, while the tiles, spine, strip and
+       channels need a core of about 104,000 um2. Counted flat, 54% cannot be
+       reached, and the figure is at most about 51%.
+     - serious
+     - The 54% at the top is the area of the top-level cells over the
+       top-level placement area (the core less the tile footprints, the SRAMs
+       with halos and the channels), which sizes the spine at about 38 um. The flat figure is
+       reported as derived only (section 7.3).
+     - Utilization script on the placed tile and top, in CI. Not run yet.
+   * - R5
+     - Beat 7 of slot 3 is accepted in cycle t - 1 and seq_start for slot 3
+       in cycle t. The fill read wins over the pending writes and takes the
+       old words 29 to 31, so 24 query elements are wrong and nothing reports
+       it.
+     - serious
+     - The fill starts once each accepted query write has landed, and a beat
+       accepted in or before the cycle of the accepted start belongs to that
+       group (section 3.5, and the Attention Array Interface, section 3).
+     - review, with the last beat of a slot loaded in the cycle before
+       seq_start of that slot and checked bit-exact. Not run yet.
+   * - R6
+     - rst_n held for its minimum length at key 500 or in mid-drain leaves the
+       drain unfinished, and the PE clock gates, whose enables reset to idle,
+       keep the synchronous reset from the gated registers. The next group
+       adds into stale accumulators, and a negative value shifted by 44 still
+       leaves -1 LSB. The four-state simulation shows the gated registers
+       unknown after reset.
+     - serious
+     - The first accumulate of each group carries the clear code, the first
+       key sets m and l afresh, and rst_n forces each clock gate open
+       (sections 2.4, 2.6 and 5).
+     - reset_core, with rst_n alone at key 500 and in mid-drain followed by a
+       full group checked bit-exact. Four-state simulation. Not run yet.
+   * - R7
+     - With m rounded down, any s - m of at least 0.9542 rounds p to 2.0.
+       32,768 keys of equal score then give l = 2^16, which wraps a 25-bit
+       sum to zero.
+     - minor
+     - p may reach 2.0, and l has 26 bits with 17 integer bits (sections 2.2,
+       2.5 and 2.6).
+     - long, with 32,768 equal scores whose fraction is at least 0.9542,
+       checked bit-exact. Not run yet.
+   * - R8
+     - The p FIFO holds 24 entries of 56 bits, which is 1,344 scan flip-flops
+       and a read select, about 2,700 cells that no unit counted.
+     - minor
+     - attn_pfifo is planned at 2,700 cells, the top at about 19,700 of its
+       own and the spine at about 38 um (sections 6 and 7).
+     - Cell count by module from the first synthesis, and the size check of
+       sign-off. Not run yet.
+   * - R9
+     - Starting the drain at the last key leaves the last p.v products
+       unadded in the outer south PEs, since they trail by the FIFO lag, the
+       value skew and the extra cycle of the south row.
+     - minor
+     - The drain starts once the last value row has been accumulated in the
+       outermost south PE (section 3.6).
+     - review, with the value stream stalled for several cycles at the end
+       of a group and checked bit-exact. Not run yet.
+   * - R10
+     - Five smaller hazards. A group whose scores all lie below -10 must
+       still set m at its first key, or l is zero. A crossing data register
+       reset during its capture can tear a word. A scan shift must not write
+       the SRAMs. The insertion budget leaves only 45 ps of margin. The drop
+       at the top depends on a bump model that was not stated.
+     - minor
+     - The first key sets m whatever its score. Crossings are four-phase
+       handshakes with held data registers. ce_in is held low while scan_en
+       is high. The tile tree is held to 250 ps at its slowest flop. The
+       bumps of each rail are 50 um apart (section 10).
+     - corners, with each score below -20. reset_both, with both resets in
+       each cycle of a crossing transfer. Scan shift simulation with the
+       query slots unchanged. Insertion and skew script. The ir check of the
+       top. Not run yet.
+   * - S1
+     - The drop run of the top had no stated current for the sixteen tiles.
+       A tile enters the top as an extracted timing view, which carries no
+       power, so the main current through M7 to M9 would go uncounted while
+       both levels pass.
+     - serious
+     - The drop run of the top takes the power of each tile from the
+       workload at its M6 supply pins, and fails if any tile has none
+       (section 10).
+     - The ir check of the top, once the flow reaches it. Not run yet.
+   * - S2
+     - The element order of query words and output beats was open, and the
+       mirrored halves make the natural readings conflict. A loader that puts
+       element 32 + w in the east lane of word w fills the east half in
+       reverse, and drain results sent as they arrive come out with the west
+       half reversed.
+     - serious
+     - The Attention Array Interface, sections 2.3 and 2.5, gives the tables
+       from byte lane to element, and the drain results are paired into words
+       in natural element order before they enter the output buffer
+       (section 4).
+     - review and workload. Not run yet.
