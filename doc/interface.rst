@@ -74,9 +74,9 @@ transfer.
 A group starts when ``seq_start`` and ``seq_ready`` are both high. The group
 takes its queries from slot ``seq_slot`` and consumes exactly
 ``seq_keys + 1`` key rows and as many value rows. ``seq_ready`` is low from
-the cycle after an accepted start until the cycle after the group's
-``seq_done`` pulse, while the ring register CONTROL.HOLD is set, and during
-and after reset as section 5 gives. A ``seq_start`` that is not accepted
+the cycle after an accepted start and rises again in the cycle of the group's
+``seq_done`` pulse. It is also low while the ring register CONTROL.HOLD is
+set, and during and after reset as section 5 gives. A ``seq_start`` that is not accepted
 has no effect, and a source keeps it high until accepted.
 
 2.3 Query load
@@ -204,8 +204,11 @@ margin of about twice that. ring_rst_n needs two ring_clk cycles for its own
 register and one more for the clk-side handshake to settle.
 
 No port accepts a transfer while the logic behind it is in reset. The ready
-outputs (key_ready, value_ready, query_ready, seq_ready) are low while rst_n
-is low and for the first 8 cycles in which it is sampled high. out_valid and
-seq_done are low over the same cycles. ``ring_out_valid`` is low while
+outputs (key_ready, value_ready, query_ready, seq_ready), out_valid and
+seq_done come from flip-flops that sample rst_n at the pin. They are low from
+the second cycle in which rst_n is low until the eighth cycle in which it is
+sampled high, inclusive. A transfer made in the first cycle of rst_n low
+completes at the port and is then discarded by the reset, which reaches the
+logic behind the port one cycle later. ``ring_out_valid`` is low while
 ring_rst_n is low and in the first ring_clk cycle after, and messages that
 arrive then are dropped.

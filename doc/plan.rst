@@ -2,9 +2,9 @@
 .. plan.rst : specification of the attention array
 .. ===========================================================================
 
-==========================================
+===========================================
 Online-Softmax Attention Array (attn_array)
-==========================================
+===========================================
 
 1 Design
 ========
