@@ -1,0 +1,23 @@
+# =============================================================================
+# image.tcl : picture of a placed level from its DEF
+# =============================================================================
+
+set level    $::env(LEVEL)
+set platform $::env(PLATFORM_DIR)
+source flow/$level/settings.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $vt_flavours {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# Cells and macros over the straps of the top layers, without the rails
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+save_image -width $image_width $::env(IMAGE)
