@@ -1,0 +1,19 @@
+// =============================================================================
+// attn_clock_gate.sv : wrapper of the kit's integrated clock gate
+// =============================================================================
+
+module attn_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_L icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
