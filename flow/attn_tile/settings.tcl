@@ -100,4 +100,4 @@ set setup_margin         0
 # Pictures
 # =============================================================================
 
-set image_width          800
+set image_width          640

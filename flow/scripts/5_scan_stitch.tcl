@@ -203,10 +203,10 @@ dict for {clock flops} $flops_of_clock {
 # netlist must join to the top's ports of index (chains per tile) t + k.
 foreach {pattern per_block} $scan_block_chains {
   foreach instance [$block getInsts] {
-    if {![string match $pattern [$instance getName]]} {
+    if {![string match $pattern [string map {\\ {}} [$instance getName]]]} {
       continue
     }
-    regexp {\[([0-9]+)\]} [$instance getName] -> tile
+    regexp {\[([0-9]+)\]} [string map {\\ {}} [$instance getName]] -> tile
     for {set bit 0} {$bit < $per_block} {incr bit} {
       foreach port {scan_in scan_out} {
         set top_port "$port\[[expr {$per_block * $tile + $bit}]\]"

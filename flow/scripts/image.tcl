@@ -15,9 +15,7 @@ foreach lef $macro_lefs {
 }
 read_def $::env(DEF)
 
-# Cells and macros over the straps of the top layers, without the rails
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width $image_width $::env(IMAGE)
+# Cells, macros and pins, without the supply wiring that would hide them
+save_image -width $image_width \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(IMAGE)

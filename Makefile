@@ -1,0 +1,164 @@
+# =============================================================================
+# Makefile : synthesis, layout stages, views, pictures and checks
+# =============================================================================
+
+BUILD   ?= build
+THREADS ?= 4
+
+include tools/tools.mk
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export BUILD
+OPENROAD ?= openroad
+
+# The command that runs a layout script comes with the tools.
+PNR ?= $(error PNR, the command that runs a layout script, is not set by tools/tools.mk)
+
+.PHONY: place tile-place top-place tile-views images doc-images checks FORCE
+.DELETE_ON_ERROR:
+
+place: tile-place top-place
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stamp is rewritten only when the content behind it changes, so a file
+# that is saved again unchanged restarts no stage.
+$(BUILD)/sums/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+sum = $(addprefix $(BUILD)/sums/,$(addsuffix .sum,$(1)))
+
+# One stamp for each ruled section of a level's settings, so that a stage
+# restarts only for the settings that it reads.
+$(BUILD)/sections/%.sum: FORCE
+	@mkdir -p $(@D)
+	@awk -v want="$(lastword $(subst /, ,$*))" \
+	  '/^# [A-Z]/ && rule { section = substr($$0, 3) } { rule = /^# =+$$/ } section == want' \
+	  flow/$(firstword $(subst /, ,$*))/settings.tcl | sha256sum | cmp -s - $@ || \
+	  awk -v want="$(lastword $(subst /, ,$*))" \
+	  '/^# [A-Z]/ && rule { section = substr($$0, 3) } { rule = /^# =+$$/ } section == want' \
+	  flow/$(firstword $(subst /, ,$*))/settings.tcl | sha256sum > $@
+
+section = $(addprefix $(BUILD)/sections/$(1)/,$(addsuffix .sum,$(2)))
+
+# =============================================================================
+# Layout stages
+# =============================================================================
+
+STAGES = 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_place
+COMMON = flow/scripts/load.tcl
+
+# Each stage reads the previous stage's checkpoint, its own script and the
+# sections of the settings that it uses.
+define level_rules
+NETLIST_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
+SDC_$(1)     ?= $(BUILD)/$(1)/synth/$(1).sdc
+$(1)_RUN = LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$$(NETLIST_$(1)) SDC=$$(SDC_$(1)) $$(PNR)
+
+$(BUILD)/$(1)/1_floorplan.odb: $$(call sum,$$(NETLIST_$(1)) $$(SDC_$(1)) $(COMMON) \
+    flow/scripts/1_floorplan.tcl flow/scripts/floorplan_$(1).tcl flow/scripts/pins.tcl) \
+  $(call section,$(1),Libraries Floorplan Pins) $(2)
+$(BUILD)/$(1)/2_grid.odb: $(BUILD)/$(1)/1_floorplan.odb \
+  $(call sum,flow/scripts/2_grid.tcl) $(call section,$(1),Grid)
+$(BUILD)/$(1)/3_scan_swap.odb: $(BUILD)/$(1)/2_grid.odb \
+  $(call sum,flow/scripts/3_scan_swap.tcl) $(call section,$(1),Scan)
+$(BUILD)/$(1)/4_global_place.odb: $(BUILD)/$(1)/3_scan_swap.odb \
+  $(call sum,flow/scripts/4_global_place.tcl) $(call section,$(1),Placement)
+$(BUILD)/$(1)/5_scan_stitch.odb: $(BUILD)/$(1)/4_global_place.odb \
+  $(call sum,flow/scripts/5_scan_stitch.tcl) $(call section,$(1),Scan)
+$(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/5_scan_stitch.odb \
+  $(call sum,flow/scripts/6_place.tcl) $(call section,$(1),Placement)
+
+$(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(STAGES))):
+	@mkdir -p $(BUILD)/$(1)/logs
+	$$($(1)_RUN) flow/scripts/$$(basename $$(@F)).tcl > $(BUILD)/$(1)/logs/$$(basename $$(@F)).log 2>&1 || \
+	  (tail -20 $(BUILD)/$(1)/logs/$$(basename $$(@F)).log; exit 1)
+endef
+
+$(eval $(call level_rules,attn_tile,))
+$(eval $(call level_rules,attn_array,$(BUILD)/attn_tile/views/attn_tile.lef $(BUILD)/attn_tile/views/attn_tile_slow.lib $(BUILD)/attn_tile/views/attn_tile_fast.lib))
+
+tile_stage = $(BUILD)/attn_tile/$(1).odb
+top_stage  = $(BUILD)/attn_array/$(1).odb
+
+.PHONY: tile-floorplan tile-grid tile-scan-swap tile-global-place tile-scan-stitch
+.PHONY: top-floorplan top-grid top-scan-swap top-global-place top-scan-stitch
+
+tile-floorplan:    $(call tile_stage,1_floorplan)
+tile-grid:         $(call tile_stage,2_grid)
+tile-scan-swap:    $(call tile_stage,3_scan_swap)
+tile-global-place: $(call tile_stage,4_global_place)
+tile-scan-stitch:  $(call tile_stage,5_scan_stitch)
+tile-place:        $(call tile_stage,6_place)
+
+top-floorplan:     $(call top_stage,1_floorplan)
+top-grid:          $(call top_stage,2_grid)
+top-scan-swap:     $(call top_stage,3_scan_swap)
+top-global-place:  $(call top_stage,4_global_place)
+top-scan-stitch:   $(call top_stage,5_scan_stitch)
+top-place:         $(call top_stage,6_place)
+
+# =============================================================================
+# Tile views for the top
+# =============================================================================
+
+# Each view is written in a session of its own, so that a corner's timing
+# model holds that corner's delays alone.
+TILE_VIEWS = $(BUILD)/attn_tile/views/attn_tile.lef \
+             $(BUILD)/attn_tile/views/attn_tile_slow.lib \
+             $(BUILD)/attn_tile/views/attn_tile_fast.lib
+
+tile-views: $(TILE_VIEWS)
+
+$(BUILD)/attn_tile/views/attn_tile.lef:      VIEW = lef
+$(BUILD)/attn_tile/views/attn_tile_slow.lib: VIEW = slow
+$(BUILD)/attn_tile/views/attn_tile_fast.lib: VIEW = fast
+
+$(TILE_VIEWS): $(call tile_stage,6_place) $(call sum,flow/scripts/views.tcl)
+	@mkdir -p $(@D) $(BUILD)/attn_tile/logs
+	VIEW=$(VIEW) $(attn_tile_RUN) flow/scripts/views.tcl > $(BUILD)/attn_tile/logs/views_$(VIEW).log 2>&1 || \
+	  (tail -20 $(BUILD)/attn_tile/logs/views_$(VIEW).log; exit 1)
+
+# =============================================================================
+# Pictures
+# =============================================================================
+
+# The place-and-route tool draws none, so the pictures come from the DEF.
+IMAGES = $(BUILD)/attn_tile/images/6_place.png $(BUILD)/attn_array/images/6_place.png
+
+images: $(IMAGES)
+
+$(BUILD)/%/images/6_place.png: $(BUILD)/%/6_place.odb flow/scripts/image.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* DEF=$(BUILD)/$*/6_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/scripts/image.tcl > $(@D)/image.log 2>&1 || (tail -20 $(@D)/image.log; exit 1)
+
+doc-images: $(IMAGES)
+	cp $(BUILD)/attn_tile/images/6_place.png doc/img/attn_tile_place.png
+	cp $(BUILD)/attn_array/images/6_place.png doc/img/attn_array_place.png
+
+# =============================================================================
+# Own checks
+# =============================================================================
+
+CHECK = $(OPENROAD) -no_init -exit
+
+.PHONY: check-tile check-top
+
+checks: check-tile check-top
+
+check-tile: $(call tile_stage,6_place)
+	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/6_place.def $(CHECK) scripts/check_floorplan.tcl
+	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/1_floorplan.def $(CHECK) scripts/check_utilization.tcl
+	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/6_place.def $(CHECK) scripts/check_vt_share.tcl
+
+check-top: $(call top_stage,6_place)
+	LEVEL=attn_array DEF=$(BUILD)/attn_array/6_place.def $(CHECK) scripts/check_floorplan.tcl
+	LEVEL=attn_array DEF=$(BUILD)/attn_array/1_floorplan.def $(CHECK) scripts/check_utilization.tcl
+	LEVEL=attn_array DEF=$(BUILD)/attn_array/6_place.def $(CHECK) scripts/check_channels.tcl
+	LEVEL=attn_array DEF=$(BUILD)/attn_array/6_place.def $(CHECK) scripts/check_vt_share.tcl
+
+FORCE:

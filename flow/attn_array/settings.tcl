@@ -1,0 +1,125 @@
+# =============================================================================
+# settings.tcl : layout settings of the attention array top
+# =============================================================================
+
+set design              attn_array
+set tile_master         attn_tile
+set sram_master         fakeram_256x64
+
+# =============================================================================
+# Libraries
+# =============================================================================
+
+set tile_views          [file join $::env(BUILD) attn_tile views]
+set vt_flavours         {L SL R}
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR* DLL* DHL*}
+set macro_lefs          [list $::env(PLATFORM_DIR)/lef/$sram_master.lef $tile_views/$tile_master.lef]
+set macro_libs_ss       [list $::env(PLATFORM_DIR)/lib/NLDM/$sram_master.lib $tile_views/${tile_master}_slow.lib]
+set macro_libs_ff       [list $::env(PLATFORM_DIR)/lib/NLDM/$sram_master.lib $tile_views/${tile_master}_fast.lib]
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# The die is built around the tiles, whose size comes from their abstract:
+# width 2 x (4 tiles + 3 channels) + spine, height south strip + 2 tiles +
+# mid channel + north strip. Both strips include the core margin of 1.08 um,
+# so the north strip holds 6.48 um of rows and the south strip leaves
+# 1.08 um of wiring room below the south tiles.
+#
+# The spine follows from the top's synthesized cell area at 54% starting
+# utilization over the spine less its SRAMs: 2,787 um2 of standard cells
+# (17,612 cells) / 0.54 = 5,161 um2, plus two SRAMs with 1.08 um halos
+# (2 x 18.88 x 44.16 = 1,668 um2), over the core height of 149.58 um, gives
+# 45.7 um, rounded up to 45.90 um (850 sites). The outer tiles stand 1.08 um
+# inside the core, which leaves room for the ties of their outer pins.
+set site                asap7sc7p5t
+set core_margin         1.080
+set side_margin         2.160
+set south_strip         2.160
+set north_strip         7.560
+set mid_channel         8.100
+set tile_channel        4.320
+set spine_width         45.900
+set utilization_start   54.0
+set utilization_ceiling 70.0
+
+set macro_halo          1.080
+set sram_halo           1.080
+set row_min_width       3.000
+set tap_cell            TAPCELL_ASAP7_75t_L
+set tap_distance        25
+
+# The query SRAM stands at the north end of the spine against its east side
+# in R0, the output SRAM at the south end against the west side in MY, so
+# both pin edges face the spine's logic.
+set sram_query_pattern  {u_query_buf*}
+set sram_output_pattern {u_out_buf*}
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+set pin_layer_vertical   M5
+set pin_layer_horizontal M4
+
+set pins_column_buses    {key_data value_data}
+set pins_north_centre    {clk rst_n key_valid key_scale* key_ready value_valid value_scale* value_ready
+                          seq_* query_*}
+set pins_south_centre    {out_* ring_* scan_en}
+
+# =============================================================================
+# Grid
+# =============================================================================
+
+set grid_pin_layer       M9
+set rail_width           0.018
+set strap_m5_width       0.120
+set strap_m5_spacing     0.072
+set strap_m5_pitch       5.400
+set strap_m5_offset      0.300
+set strap_m6_width       0.288
+set strap_m6_spacing     0.096
+set strap_m6_pitch       5.400
+set strap_m6_offset      0.513
+set strap_m7_width       0.544
+set strap_m7_spacing     0.544
+set strap_m7_pitch       10.800
+set strap_m7_offset      2.000
+set strap_m8_width       1.600
+set strap_m8_spacing     1.600
+set strap_m8_pitch       21.600
+set strap_m8_offset      4.000
+set strap_m9_width       1.600
+set strap_m9_spacing     1.600
+set strap_m9_pitch       25.000
+set strap_m9_offset      4.000
+set cut_pitch_m6_m7      0.078
+set cut_pitch_m8_m9      0.114
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan_enable_port     scan_en
+set scan_chains          {{clk scan_in[32] scan_out[32]} {clk scan_in[33] scan_out[33]}
+                          {clk scan_in[34] scan_out[34]} {clk scan_in[35] scan_out[35]}
+                          {ring_clk scan_in[36] scan_out[36]}}
+set scan_sync_first      {*first_stage*}
+set scan_block_chains    {g_tile\[*\].u_tile 2}
+set scan_column_width    10.80
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set route_layers_signal  M2-M7
+set route_layers_clock   M4-M7
+set place_density        0.60
+set setup_margin         0
+
+# =============================================================================
+# Pictures
+# =============================================================================
+
+set image_width          2400
