@@ -157,7 +157,8 @@ check-tile: $(call tile_stage,6_place)
 
 check-top: $(call top_stage,6_place)
 	LEVEL=attn_array DEF=$(BUILD)/attn_array/6_place.def $(CHECK) scripts/check_floorplan.tcl
-	LEVEL=attn_array DEF=$(BUILD)/attn_array/1_floorplan.def $(CHECK) scripts/check_utilization.tcl
+	LEVEL=attn_array DEF=$(BUILD)/attn_array/1_floorplan.def TILE_REPORT=$(BUILD)/attn_tile/reports/6_place.rpt \
+	  $(CHECK) scripts/check_utilization.tcl
 	LEVEL=attn_array DEF=$(BUILD)/attn_array/6_place.def $(CHECK) scripts/check_channels.tcl
 	LEVEL=attn_array DEF=$(BUILD)/attn_array/6_place.def $(CHECK) scripts/check_vt_share.tcl
 

@@ -1,0 +1,480 @@
+# =============================================================================
+# check_floorplan.tcl : placed level against the floorplan and scan plan
+# =============================================================================
+
+source scripts/read_layout.tcl
+
+lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+
+# =============================================================================
+# Routing layers
+# =============================================================================
+
+# The flow's settings must agree with the specification's limits.
+set limits [open signoff/$level.limits.toml]
+set text [read $limits]
+close $limits
+regexp {top_layer\s*=\s*"(M[0-9])"} $text -> limit_layer
+regexp {top_supply_layer\s*=\s*"(M[0-9])"} $text -> limit_supply_layer
+
+set top_signal_layer [lindex [split $route_layers_signal -] 1]
+set top_clock_layer  [lindex [split $route_layers_clock -] 1]
+foreach {what layer} [list signal $top_signal_layer clock $top_clock_layer] {
+  if {$layer ne $limit_layer} {
+    fail "$what nets route up to $layer, the limit is $limit_layer"
+  }
+}
+if {$level eq "attn_tile" && $grid_pin_layer ne $limit_supply_layer} {
+  fail "supply pins on $grid_pin_layer, the limit is $limit_supply_layer"
+}
+
+proc layer_number {name} {
+  return [string range $name 1 end]
+}
+
+# =============================================================================
+# Pin sides
+# =============================================================================
+
+proc pin_box {bterm} {
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    return {}
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  return [list [[$box getTechLayer] getName] {*}[box_microns $box]]
+}
+
+proc pin_edge {box} {
+  global die_x0 die_y0 die_x1 die_y1
+  lassign $box layer x0 y0 x1 y1
+  if {abs($y1 - $die_y1) < 0.01} { return north }
+  if {abs($y0 - $die_y0) < 0.01} { return south }
+  if {abs($x0 - $die_x0) < 0.01} { return west }
+  if {abs($x1 - $die_x1) < 0.01} { return east }
+  return inside
+}
+
+# Edges and layers of the plan, first match wins
+if {$level eq "attn_tile"} {
+  set pin_rules {
+    clk north M5  key_in* north M5  value_in* north M5
+    key_out* south M5  value_out* south M5  rst_n south M5  scan_* south M5
+    score_out* west M4  bcast_in* west M4
+    score_in* east M4  bcast_out* east M4
+  }
+} else {
+  set pin_rules {
+    key_* north M5  value_* north M5  clk north M5  rst_n north M5  seq_* north M5  query_* north M5
+    out_* south M5  ring_* south M5  scan_* south M5
+  }
+}
+
+set pin_boxes [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set box [pin_box $bterm]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] {
+        set layer [[$shape getTechLayer] getName]
+        if {$layer ne $limit_supply_layer} {
+          fail "supply pin $name on $layer, not $limit_supply_layer"
+        }
+      }
+    }
+    continue
+  }
+  if {![llength $box]} {
+    fail "port $name has no pin"
+    continue
+  }
+  dict set pin_boxes $name $box
+  set layer [lindex $box 0]
+  if {[layer_number $layer] > [layer_number $limit_layer]} {
+    fail "pin $name on $layer, above $limit_layer"
+  }
+  set matched 0
+  foreach {pattern edge rule_layer} $pin_rules {
+    if {[string match $pattern $name]} {
+      set matched 1
+      if {[pin_edge $box] ne $edge || $layer ne $rule_layer} {
+        fail "pin $name on the [pin_edge $box] edge in $layer, planned $edge in $rule_layer"
+      }
+      break
+    }
+  }
+  if {!$matched} {
+    fail "pin $name has no planned edge"
+  }
+}
+
+proc pin_centre {name} {
+  lassign [dict get $::pin_boxes $name] layer x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# Partners across the tile line up on the same track.
+if {$level eq "attn_tile"} {
+  set partners {key_in key_out 0 value_in value_out 0 key_in_valid key_out_valid 0
+                value_in_valid value_out_valid 0 score_out score_in 1 bcast_in bcast_out 1}
+  foreach {first second axis} $partners {
+    dict for {name box} $pin_boxes {
+      if {![regexp "^${first}(\\\[\[0-9\]+\\\])?\$" $name -> bit]} {
+        continue
+      }
+      set partner "$second$bit"
+      if {![dict exists $pin_boxes $partner]} {
+        fail "$name has no partner $partner"
+        continue
+      }
+      set offset [expr {abs([lindex [pin_centre $name] $axis] - [lindex [pin_centre $partner] $axis])}]
+      if {$offset > 0.001} {
+        fail [format "%s and %s are %.3f um apart" $name $partner $offset]
+      }
+    }
+  }
+}
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+set macros {}
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] isBlock]} {
+    lappend macros $instance
+  }
+}
+
+if {$level eq "attn_array"} {
+  set tiles [dict create]
+  set srams {}
+  foreach instance $macros {
+    set name [string map {\\ {}} [$instance getName]]
+    set box [box_microns [$instance getBBox]]
+    lassign $box x0 y0 x1 y1
+    if {[$instance getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      fail "$name is [$instance getPlacementStatus], not fixed"
+    }
+    if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
+      fail "$name leaves the core"
+    }
+    if {[[$instance getMaster] getName] eq $tile_master} {
+      if {![regexp {^g_tile\[([0-9]+)\]\.u_tile$} $name -> tile]} {
+        fail "tile $name is not named g_tile\[t\].u_tile"
+        continue
+      }
+      dict set tiles $tile [list {*}$box [$instance getOrient]]
+    } else {
+      lappend srams [list $name {*}$box [$instance getOrient]]
+    }
+  }
+  if {[dict size $tiles] != 16} {
+    fail "[dict size $tiles] tiles, not 16"
+  }
+
+  # East tiles in R0 and west tiles in MY, so every inner edge faces the
+  # spine; rank grows away from the spine and tile row 0 stands north.
+  dict for {tile entry} $tiles {
+    lassign $entry x0 y0 x1 y1 orient
+    set side [expr {$tile / 8}]
+    set row  [expr {($tile / 4) % 2}]
+    set rank [expr {$tile % 4 + 1}]
+    set expected [expr {$side ? "R0" : "MY"}]
+    if {$orient ne $expected} {
+      fail "tile $tile in $orient, planned $expected"
+    }
+    if {$rank > 1} {
+      lassign [dict get $tiles [expr {$tile - 1}]] u0 v0 u1 v1
+      if {($side && $x0 <= $u0) || (!$side && $x0 >= $u0)} {
+        fail "tile $tile stands no farther from the spine than tile [expr {$tile - 1}]"
+      }
+    }
+    if {$row} {
+      lassign [dict get $tiles [expr {$tile - 4}]] u0 v0 u1 v1
+      if {$y0 >= $v0} {
+        fail "tile $tile of the south row stands above tile [expr {$tile - 4}]"
+      }
+    }
+  }
+
+  # SRAMs turn their pin edge toward the spine's centre.
+  set spine_x0 [lindex [dict get $tiles 0] 2]
+  set spine_x1 [lindex [dict get $tiles 8] 0]
+  set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
+  if {[llength $srams] != 2} {
+    fail "[llength $srams] SRAMs, not 2"
+  }
+  foreach sram $srams {
+    lassign $sram name x0 y0 x1 y1 orient
+    set expected [expr {($x0 + $x1) / 2 > $spine_centre ? "R0" : "MY"}]
+    if {$orient ne $expected} {
+      fail "$name in $orient, planned $expected on its side of the spine"
+    }
+    if {$x0 < $spine_x0 || $x1 > $spine_x1} {
+      fail "$name leaves the spine"
+    }
+  }
+  foreach sram $srams {
+    lassign $sram name x0 y0 x1 y1
+    set north [expr {($y0 + $y1) / 2 > ($core_y0 + $core_y1) / 2}]
+    if {[string match $sram_query_pattern $name] != $north} {
+      fail "$name stands at the wrong end of the spine"
+    }
+  }
+
+  # Key and value element e lie above tile column e / 8 from the west.
+  set columns {}
+  for {set column 0} {$column < 8} {incr column} {
+    set tile [expr {$column < 4 ? 3 - $column : $column + 4}]
+    lappend columns [lrange [dict get $tiles $tile] 0 2]
+  }
+  dict for {name box} $pin_boxes {
+    if {[regexp {^(key|value)_data\[([0-9]+)\]$} $name -> bus bit]} {
+      lassign [lindex $columns [expr {$bit / 64}]] x0 y0 x1
+      set x [lindex [pin_centre $name] 0]
+      if {$x < $x0 || $x > $x1} {
+        fail [format "%s at x %.2f, outside tile column %d" $name $x [expr {$bit / 64}]]
+      }
+    }
+  }
+}
+
+# =============================================================================
+# Keep-outs
+# =============================================================================
+
+# No standard cell within a macro's halo or a hard blockage, and none
+# outside the core.
+set keep_outs {}
+foreach instance $macros {
+  set halo [expr {[[$instance getMaster] getName] eq $sram_master ? $sram_halo : $macro_halo}]
+  lassign [box_microns [$instance getBBox]] x0 y0 x1 y1
+  lappend keep_outs [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}] \
+    [string map {\\ {}} [$instance getName]]]
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    lappend keep_outs [list {*}[box_microns [$blockage getBBox]] blockage]
+  }
+}
+set intruders 0
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] isBlock]} {
+    continue
+  }
+  lassign [box_microns [$instance getBBox]] x0 y0 x1 y1
+  if {$x0 < $core_x0 - 0.001 || $y0 < $core_y0 - 0.001 || $x1 > $core_x1 + 0.001 || $y1 > $core_y1 + 0.001} {
+    fail "[$instance getName] leaves the core"
+    incr intruders
+  }
+  foreach keep_out $keep_outs {
+    lassign $keep_out k0 l0 k1 l1 owner
+    if {$x1 > $k0 + 0.001 && $x0 < $k1 - 0.001 && $y1 > $l0 + 0.001 && $y0 < $l1 - 0.001} {
+      fail "[$instance getName] stands in the keep-out of $owner"
+      incr intruders
+      break
+    }
+  }
+  if {$intruders > 20} {
+    fail "more cells in keep-outs, not listed"
+    break
+  }
+}
+
+# =============================================================================
+# Utilization
+# =============================================================================
+
+set area 0.0
+foreach instance [$block getInsts] {
+  if {[logic_cell $instance]} {
+    set area [expr {$area + [cell_area $instance]}]
+  }
+}
+if {$level eq "attn_tile"} {
+  set placement_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+} else {
+  set boxes {}
+  foreach sram $srams {
+    lassign $sram name x0 y0 x1 y1
+    lappend boxes [list [expr {max($x0 - $sram_halo, $spine_x0)}] [expr {max($y0 - $sram_halo, $core_y0)}] \
+      [expr {min($x1 + $sram_halo, $spine_x1)}] [expr {min($y1 + $sram_halo, $core_y1)}]]
+  }
+  set placement_area [expr {($spine_x1 - $spine_x0) * ($core_y1 - $core_y0) - [union_area $boxes]}]
+}
+set utilization [expr {100.0 * $area / $placement_area}]
+puts [format "utilization %.1f%%" $utilization]
+if {$utilization > $utilization_ceiling} {
+  fail [format "utilization %.1f%% above the ceiling of %.1f%%" $utilization $utilization_ceiling]
+}
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+# Drivers are traced back through buffers, inverters and clock gates to the
+# port that feeds them.
+proc source_port {net} {
+  for {set hops 0} {$hops < 64} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+set flops {}
+foreach instance [$block getInsts] {
+  if {[string match {SDFH*} [[$instance getMaster] getName]]} {
+    lappend flops $instance
+  } elseif {[string match {DFF*} [[$instance getMaster] getName]]} {
+    fail "[$instance getName] is no scan flop"
+  }
+}
+
+foreach flop $flops {
+  set net [[$flop findITerm SE] getNet]
+  if {$net eq "NULL" || [source_port $net] ne $scan_enable_port} {
+    fail "[$flop getName] takes its scan enable from elsewhere than $scan_enable_port"
+  }
+}
+
+proc sync_first_stage {name} {
+  foreach pattern $::scan_sync_first {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Repair may have put buffers or inverters into a chain, so each hop is
+# followed through them to the next scan input or the scan output port.
+proc scan_loads {net} {
+  set reached {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend reached [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set instance [$iterm getInst]
+      set master [[$instance getMaster] getName]
+      if {[string match {SDFH*} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend reached [list flop $instance]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$instance getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $reached
+}
+
+set visited [dict create]
+set lengths [dict create]
+foreach chain $scan_chains {
+  lassign $chain clock scan_in scan_out
+  set net [[$block findBTerm $scan_in] getNet]
+  set length 0
+  set last ""
+  while {1} {
+    if {$net eq "NULL"} {
+      fail "chain from $scan_in breaks after $length flops"
+      break
+    }
+    set reached [scan_loads $net]
+    if {[list port $scan_out] in $reached} {
+      break
+    }
+    set next [lmap entry $reached {expr {[lindex $entry 0] eq "flop" ? [lindex $entry 1] : [continue]}}]
+    if {[llength $next] != 1} {
+      fail "chain from $scan_in reaches [llength $next] scan inputs after $length flops"
+      break
+    }
+    set next [lindex $next 0]
+    set name [$next getName]
+    if {[dict exists $visited $name]} {
+      fail "$name lies on two chains or a loop"
+      break
+    }
+    dict set visited $name 1
+    set flop_clock [source_port [[$next findITerm CLK] getNet]]
+    if {$flop_clock ne $clock} {
+      fail "[string map {\\ {}} $name] on the $clock chain from $scan_in is clocked by $flop_clock"
+    }
+    incr length
+    set last $next
+    set net [[$next findITerm QN] getNet]
+  }
+  if {$last ne "" && [sync_first_stage [string map {\\ {}} [$last getName]]]} {
+    fail "chain from $scan_in ends on a synchronizer's first stage"
+  }
+  dict lappend lengths $clock $length
+  puts [format "chain %-12s %-12s %-9s %6d flops" $scan_in $scan_out $clock $length]
+}
+
+if {[dict size $visited] != [llength $flops]} {
+  fail "[expr {[llength $flops] - [dict size $visited]}] scan flops lie on no chain"
+}
+dict for {clock counts} $lengths {
+  set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+  if {$spread > 2} {
+    fail "chains on $clock differ by $spread flops"
+  }
+}
+
+# Chains of each tile reach the top's ports 2t and 2t + 1.
+foreach {pattern per_block} $scan_block_chains {
+  foreach instance $macros {
+    set name [string map {\\ {}} [$instance getName]]
+    if {![string match $pattern $name]} {
+      continue
+    }
+    regexp {\[([0-9]+)\]} $name -> tile
+    for {set bit 0} {$bit < $per_block} {incr bit} {
+      foreach port {scan_in scan_out} {
+        set top_port "$port\[[expr {$per_block * $tile + $bit}]\]"
+        set net [[$instance findITerm "$port\[$bit\]"] getNet]
+        if {$net eq "NULL" || $top_port ni [lmap bterm [$net getBTerms] {$bterm getName}]} {
+          fail "$name $port\[$bit\] does not reach $top_port"
+        }
+      }
+    }
+  }
+}
+
+finish floorplan
