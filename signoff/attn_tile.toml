@@ -23,23 +23,24 @@ sdc  = ["constraints/attn_tile.shift.sdc"]
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
-# Every hop between tiles has exactly one register, and a tile is 73 um across
-# with a 4 um channel to its neighbour. Of the 1,176 ps period, 35 ps go to
-# uncertainty, so a hop path has 1,141 ps from clock to capture.
+# A hop from tile to tile runs from a pin register, across its own tile
+# (73 um), over the 4 um channel and into the next tile's pin register. With
+# 35 ps of uncertainty it has 1,141 ps, and each side of the boundary gets
+# about half of it.
 #
-# Rows, broadcast, reset: the neighbour's pin register launches at its own
-# edge and drives across the neighbour (73 um) and the channel. That takes
-# clock to output, about 0.5 ns of repeated wire and the channel, so the input
-# budget is 600 ps and leaves 541 ps from this pin to its pin register.
-# The matching output budget is also 600 ps. The channel and the neighbour's
-# pin register need far less, so the drive across this tile gets 541 ps and
-# the two halves of the hop overlap by about 60 ps of margin.
+# Rows, broadcast and reset: the input budget of 600 ps leaves 541 ps from the
+# pin to its register, which stands at the pin. The output budget of 600 ps
+# leaves 541 ps for clock to output and the drive across the tile. At SS a
+# register launches in about 70 ps and a repeated wire crosses 73 um in well
+# under 200 ps, so the whole hop needs about 300 ps and flat timing keeps the
+# rest as slack.
 #
 # Scores: score_out is launched from a register at the inner pin and crosses
-# only the channel into the neighbour's score_in, so 200 ps covers clock to
-# output and the channel. The neighbour's row adder then has the rest of the
-# period before its score_out register, which this tile sees as a 950 ps
-# output budget (1,141 ps less the 191 ps that the launch side uses).
+# only the channel into the neighbour's score_in. An input budget of 200 ps
+# covers that clock to output and the channel, and leaves 941 ps for the row
+# adder behind score_in. Seen from score_out, the neighbour needs the channel
+# and that adder, so the output budget is 950 ps, which leaves 191 ps for the
+# launching register and its pin buffer.
 #
 # Scan shift runs at 10 ns with 4.0 ns on every port.
 [[timing.port]]
@@ -86,3 +87,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops and stitched by location after the first global placement"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
