@@ -79,7 +79,8 @@ PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
 # EQCHECK_NETLIST=build/attn_tile/6_place.v. Scan is held off and the scan
 # outputs are taken off both sides, since the RTL has no chains.
 EQCHECK_NETLIST ?= $(BUILD)/$(LEVEL)/synth/$(LEVEL).v
-EQCHECK_LIBS     = $(foreach lib,$(LIB_LVT) $(LIB_SLVT) $(LIB_SRAM),$(realpath $(lib)))
+EQCHECK_LIBS     = $(realpath $(foreach vt,LVT SLVT RVT,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+                             $(LIB_SRAM))
 
 comma := ,
 empty :=
