@@ -70,18 +70,20 @@ write_netlist $out/$top.v
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
-report_results             > $out/results.txt
-report_cell_usage          > $out/cells_by_module.txt
-report_cell_usage -flat    > $out/cells.txt
-report_estimate            > $out/estimate.txt
-report_checks -path_count 20 > $out/paths.txt
+report_results                > $out/results.txt
+report_cell_usage             > $out/cells_by_module.txt
+report_cell_usage -flat       > $out/cells.txt
+report_estimate               > $out/estimate.txt
+report_checks -path_count 20  > $out/paths.txt
+report_check_types -violators > $out/electrical.txt
+write_register_record           $out/registers.tsv
+
 foreach loop [dict get $option loops] {
     report_checks -from [get_cells -hierarchical $loop] -to [get_cells -hierarchical $loop] >> $out/loops.txt
 }
-report_check_types -violators > $out/electrical.txt
-write_register_record      $out/registers.tsv
 
-# Threshold mix over standard cells, macros and boxes left out
+# Threshold mix over standard cells, macros and boxes left out. The slack is
+# the one with ideal clocks; the log's FLOW-040 note gives the layout estimate.
 set total 0
 set slvt  0
 foreach cell [get_cells -hierarchical *] {
@@ -92,7 +94,7 @@ foreach cell [get_cells -hierarchical *] {
     if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
 }
 set share [expr {$total ? 100.0 * $slvt / $total : 0.0}]
-set summary [format "cells %d slvt %d slvt_pct %.1f wns %.1f" $total $slvt $share [worst_slack]]
+set summary [format "cells %d slvt %d slvt_pct %.1f ideal_wns_ps %.1f" $total $slvt $share [worst_slack]]
 puts $summary
 set channel [open $out/summary.txt w]
 puts $channel $summary
