@@ -1,0 +1,29 @@
+// ===========================================================================
+// attn_sram.sv : 256 x 64 single-port SRAM wrapper
+// ===========================================================================
+
+module attn_sram (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  // The macro is disabled during scan shift, so shifting never writes it
+  logic chip_enable;
+
+  assign chip_enable = enable & ~scan_en;
+
+  fakeram_256x64 u_ram (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
