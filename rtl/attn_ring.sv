@@ -1,0 +1,227 @@
+// ===========================================================================
+// attn_ring.sv : register ring slice and its clock crossings
+// ===========================================================================
+
+module attn_ring (
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic [6:0]  ring_id,
+  input  logic        ring_in_valid,
+  input  logic        ring_in_write,
+  input  logic        ring_in_resp,
+  input  logic [6:0]  ring_in_id,
+  input  logic [3:0]  ring_in_addr,
+  input  logic [31:0] ring_in_data,
+  output logic        ring_out_valid,
+  output logic        ring_out_write,
+  output logic        ring_out_resp,
+  output logic [6:0]  ring_out_id,
+  output logic [3:0]  ring_out_addr,
+  output logic [31:0] ring_out_data,
+
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [31:0] status,
+  input  logic [31:0] groups,
+  input  logic [31:0] cycles,
+  output logic        hold
+);
+
+  // ==========================================================================
+  // Ring reset
+  // ==========================================================================
+
+  logic ring_rst;
+
+  always_ff @(posedge ring_clk) begin
+    ring_rst <= ~ring_rst_n;
+  end
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  localparam logic [3:0] ADDR_CONTROL = 4'd0;
+  localparam logic [3:0] ADDR_STATUS  = 4'd1;
+  localparam logic [3:0] ADDR_GROUPS  = 4'd2;
+  localparam logic [3:0] ADDR_CYCLES  = 4'd3;
+  localparam logic [3:0] ADDR_SCRATCH = 4'd4;
+
+  logic        control_hold;
+  logic [31:0] scratch;
+  logic [31:0] status_copy;
+  logic [31:0] groups_copy;
+  logic [31:0] cycles_copy;
+
+  logic        hit;
+  logic [31:0] read_value;
+
+  assign hit = ring_in_valid & ~ring_in_resp & (ring_in_id == ring_id);
+
+  always_comb begin
+    case (ring_in_addr)
+      ADDR_CONTROL: read_value = {31'd0, control_hold};
+      ADDR_STATUS:  read_value = status_copy;
+      ADDR_GROUPS:  read_value = groups_copy;
+      ADDR_CYCLES:  read_value = cycles_copy;
+      ADDR_SCRATCH: read_value = scratch;
+      default:      read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      control_hold <= 1'b0;
+      scratch      <= 32'd0;
+    end else if (hit && ring_in_write) begin
+      if (ring_in_addr == ADDR_CONTROL) begin
+        control_hold <= ring_in_data[0];
+      end
+      if (ring_in_addr == ADDR_SCRATCH) begin
+        scratch <= ring_in_data;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Message forward
+  // ==========================================================================
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      ring_out_valid <= 1'b0;
+    end else begin
+      ring_out_valid <= ring_in_valid;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_out_write <= ring_in_write;
+    ring_out_resp  <= ring_in_resp | hit;
+    ring_out_id    <= ring_in_id;
+    ring_out_addr  <= ring_in_addr;
+    ring_out_data  <= (hit && !ring_in_write) ? read_value : ring_in_data;
+  end
+
+  // ==========================================================================
+  // Snapshot, clk to ring_clk
+  // ==========================================================================
+
+  // snapshot_data loads only with the request and acknowledge both low, and
+  // not in reset, so it stays still whenever the ring side may capture it
+  logic        snapshot_req;
+  logic        snapshot_ack;
+  logic        snapshot_ack_clk;
+  logic        snapshot_req_ring;
+  logic [95:0] snapshot_data;
+
+  attn_sync u_snapshot_ack_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (snapshot_ack),
+    .q   (snapshot_ack_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snapshot_req <= 1'b0;
+    end else if (!snapshot_req && !snapshot_ack_clk) begin
+      snapshot_req <= 1'b1;
+    end else if (snapshot_req && snapshot_ack_clk) begin
+      snapshot_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !snapshot_req && !snapshot_ack_clk) begin
+      snapshot_data <= {status, groups, cycles};
+    end
+  end
+
+  attn_sync u_snapshot_req_sync (
+    .clk (ring_clk),
+    .rst (ring_rst),
+    .d   (snapshot_req),
+    .q   (snapshot_req_ring)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      snapshot_ack <= 1'b0;
+    end else begin
+      snapshot_ack <= snapshot_req_ring;
+    end
+  end
+
+  // The copies read zero after ring_rst_n until the next snapshot
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      status_copy <= 32'd0;
+      groups_copy <= 32'd0;
+      cycles_copy <= 32'd0;
+    end else if (snapshot_req_ring && !snapshot_ack) begin
+      status_copy <= snapshot_data[95:64];
+      groups_copy <= snapshot_data[63:32];
+      cycles_copy <= snapshot_data[31:0];
+    end
+  end
+
+  // ==========================================================================
+  // Control, ring_clk to clk
+  // ==========================================================================
+
+  logic control_req;
+  logic control_ack;
+  logic control_ack_ring;
+  logic control_req_clk;
+  logic control_data;
+
+  attn_sync u_control_ack_sync (
+    .clk (ring_clk),
+    .rst (ring_rst),
+    .d   (control_ack),
+    .q   (control_ack_ring)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      control_req <= 1'b0;
+    end else if (!control_req && !control_ack_ring) begin
+      control_req <= 1'b1;
+    end else if (control_req && control_ack_ring) begin
+      control_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst && !control_req && !control_ack_ring) begin
+      control_data <= control_hold;
+    end
+  end
+
+  attn_sync u_control_req_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (control_req),
+    .q   (control_req_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      control_ack <= 1'b0;
+    end else begin
+      control_ack <= control_req_clk;
+    end
+  end
+
+  // hold is cleared by rst and taken again by the first transfer after it,
+  // a few cycles before the ports open
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold <= 1'b0;
+    end else if (control_req_clk && !control_ack) begin
+      hold <= control_data;
+    end
+  end
+
+endmodule
