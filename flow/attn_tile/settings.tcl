@@ -39,8 +39,9 @@ set row_min_width       0
 # at the north.
 set rows                2
 set pe_columns          8
-set pe_region_pattern   {g_row\[%r\].g_pe\[%j\].*}
-set pe_regions          0
+set pe_region_regexp    {^g_row\[([0-9]+)\]\.g_pe\[([0-9]+)\]\.}
+set pe_region_gap       0.12
+set pe_regions          1
 
 # =============================================================================
 # Pins
@@ -100,4 +101,4 @@ set setup_margin         0
 # Pictures
 # =============================================================================
 
-set image_width          640
+set image_width          400

@@ -31,6 +31,7 @@ foreach instance [$block getInsts] {
     error "no scan twin for $master_name"
   }
   set name [$instance getName]
+  set group [$instance getGroup]
   set nets {}
   foreach iterm [$instance getITerms] {
     set net [$iterm getNet]
@@ -45,6 +46,9 @@ foreach instance [$block getInsts] {
     [$scan_flop findITerm $pin] connect $net
   }
   [$scan_flop findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   incr swapped
 }
 global_connect

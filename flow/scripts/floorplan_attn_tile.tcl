@@ -94,35 +94,84 @@ check_pins_placed
 # PE regions
 # =============================================================================
 
-# Each PE may be held to its own cell of the tile, PE j of row r at column j
-# from the inner edge and row r from the north, to keep the accumulator loop
-# short.
+# Each PE can be held to its own cell of the tile, PE j of row r at column j
+# from the inner edge and row r from the north. A PE is its named registers
+# and clock gate, and the logic cells in their fan-in that feed no other PE.
+# The row adder trees and the repair buffers stay outside, in gaps left
+# between the regions, since the placer keeps every other cell out of them.
+proc fan_in_drivers {instance} {
+  set drivers {}
+  foreach iterm [$instance getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [$other getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
+proc stops_cone {instance} {
+  return [regexp {^(DFF|SDF|ICG|TIE)} [[$instance getMaster] getName]]
+}
+
 if {$pe_regions} {
   set block [ord::get_db_block]
-  set instances [$block getInsts]
+  set owner [dict create]
+  set seeds {}
+  foreach instance [$block getInsts] {
+    if {[regexp $pe_region_regexp [string map {\\ {}} [$instance getName]] -> row column]} {
+      dict set owner $instance "$row $column"
+      lappend seeds $instance
+    }
+  }
+
+  foreach seed $seeds {
+    set key [dict get $owner $seed]
+    set front [fan_in_drivers $seed]
+    while {[llength $front]} {
+      set front [lassign $front instance]
+      if {[stops_cone $instance]} {
+        continue
+      }
+      if {[dict exists $owner $instance]} {
+        if {[dict get $owner $instance] ne $key && [dict get $owner $instance] ne "shared"} {
+          dict set owner $instance shared
+          lappend front {*}[fan_in_drivers $instance]
+        }
+        continue
+      }
+      dict set owner $instance $key
+      lappend front {*}[fan_in_drivers $instance]
+    }
+  }
+
+  set band_height [expr {$die_height / $rows}]
+  set gap_x [expr {$pe_region_gap * $column_width}]
+  set groups [dict create]
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $pe_columns} {incr column} {
       set name "pe_${row}_${column}"
       set region [odb::dbRegion_create $block $name]
-      $region setRegionType INCLUSIVE
-      set x0 [ord::microns_to_dbu [expr {$column * $column_width}]]
-      set x1 [ord::microns_to_dbu [expr {($column + 1) * $column_width}]]
-      set y0 [ord::microns_to_dbu [expr {$die_height - ($row + 1) * $band_height}]]
-      set y1 [ord::microns_to_dbu [expr {$die_height - $row * $band_height}]]
-      odb::dbBox_create $region $x0 $y0 $x1 $y1
-      set group [odb::dbGroup_create $region $name]
-      set pattern [string map [list %r $row %j $column] $pe_region_pattern]
-      set members 0
-      foreach instance $instances {
-        if {[string match $pattern [string map {\\ {}} [$instance getName]]]} {
-          $group addInst $instance
-          incr members
-        }
-      }
-      if {!$members} {
-        error "no instance matches $pattern"
-      }
-      puts "region $name: $members instances"
+      set x0 [expr {$column * $column_width + $gap_x}]
+      set x1 [expr {($column + 1) * $column_width - $gap_x}]
+      set y0 [expr {$die_height - ($row + 1) * $band_height + $core_margin + $column_gap}]
+      set y1 [expr {$die_height - $row * $band_height - $core_margin - $column_gap}]
+      odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+      dict set groups "$row $column" [odb::dbGroup_create $region $name]
     }
+  }
+  set members [dict create]
+  dict for {instance key} $owner {
+    if {$key ne "shared"} {
+      [dict get $groups $key] addInst $instance
+      dict incr members $key
+    }
+  }
+  dict for {key count} $members {
+    puts "PE $key: $count cells"
   }
 }
