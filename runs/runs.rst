@@ -1,0 +1,45 @@
+.. ===========================================================================
+.. runs.rst : table of layout runs
+.. ===========================================================================
+
+===========
+Layout Runs
+===========
+
+1 Runs
+======
+
+Every layout run is listed in the following table, the latest last. Slacks
+are taken after placement with ideal clocks and estimated wires: setup at SS
+with 5% on-chip variation and 35 ps of uncertainty, hold at FF. Overflow is
+the router's estimate of the tracks demanded beyond 115% of what detailed
+routing fills with ease. No run has reached routing yet, so none has a DRC
+count. Area is the area of the level's own standard cells, taps excluded.
+
+====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
+Run    Level      Stage reached    WNS (ps)  TNS (ps) Hold     Overflow  DRC   Area (um2)   Record
+====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
+T1     attn_tile  placement        +48.0     0        -9.9     0         n/a   2,703.9      tile_outline.rst
+T2     attn_tile  placement        +46.8     0        -9.9     0         n/a   2,729.7      tile_outline.rst
+T3     attn_tile  placement        +71.7     0        -9.8     0         n/a   2,744.2      tile_pe_regions.rst
+A1     attn_array placement        +8.8      0        -9.9     209       n/a   3,693.2      top_first_placement.rst
+A2     attn_array placement        +9.1      0        -9.9     94        n/a   3,721.7      top_first_placement.rst
+A3     attn_array placement        +9.1      0        -9.9     21        n/a   3,719.6      top_first_placement.rst
+A4     attn_array placement        -5.5      -19.3    -9.9     22        n/a   3,673.2      top_first_placement.rst
+A5     attn_array placement        +75.5     0        -9.9     18        n/a   3,620.1      top_first_placement.rst
+====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
+
+The hold figures are the unpadded port paths of an ideal clock and are not
+repaired before the clock tree is built.
+
+2 Netlists
+==========
+
+The tile runs T1 to T3 read the tile netlist of 18,201 cells (2,491.5 um2).
+The top runs read a netlist of 17,612 cells of its own (2,787.3 um2 of
+standard cells) in which the output buffer, the normalizer and the output
+SRAM were not yet present, so the floorplan check of the top fails on its
+single SRAM and the spine will widen once they arrive. The reader of the
+layout flow takes no parameter override on an instance, so the top runs read
+a copy of the netlist with the override on the sixteen tile instances taken
+out; synthesis is to write the instances plain.
