@@ -50,9 +50,10 @@ module attn_query_buf (
   // Beat writes
   // ==========================================================================
 
-  // An accepted beat is held and written as four words on the next four
-  // cycles. beat_base is the slot and beat, the word address less its two
-  // low bits.
+  // An accepted beat is written as four words on the next four cycles. It
+  // shifts down one word a cycle, so word 0 of the register always holds the
+  // word being written. beat_base is the slot and beat, the word address less
+  // its two low bits.
   logic [255:0] beat_data;
   logic [5:0]   beat_base;
   logic         writing;
@@ -61,6 +62,13 @@ module attn_query_buf (
   always_ff @(posedge clk) begin
     if (accept) begin
       beat_data <= query_data;
+    end else begin
+      beat_data <= {64'd0, beat_data[255:64]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
       beat_base <= {query_slot, beat_count[query_slot]};
     end
   end
@@ -131,7 +139,7 @@ module attn_query_buf (
 
   assign sram_enable     = writing | read_issue;
   assign sram_address    = writing ? {beat_base, write_word} : {group_slot, read_word};
-  assign sram_write_data = beat_data[64*write_word +: 64];
+  assign sram_write_data = beat_data[63:0];
 
   attn_sram u_sram (
     .clk        (clk),
