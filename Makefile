@@ -20,57 +20,48 @@ PNR ?= $(error PNR, the command that runs a layout script, is not set by tools/t
 place: tile-place top-place
 
 # =============================================================================
-# Content stamps
-# =============================================================================
-
-# A stamp is rewritten only when the content behind it changes, so a file
-# that is saved again unchanged restarts no stage.
-$(BUILD)/sums/%.sum: % FORCE
-	@mkdir -p $(@D)
-	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
-
-sum = $(addprefix $(BUILD)/sums/,$(addsuffix .sum,$(1)))
-
-# One stamp for each ruled section of a level's settings, so that a stage
-# restarts only for the settings that it reads.
-$(BUILD)/sections/%.sum: FORCE
-	@mkdir -p $(@D)
-	@awk -v want="$(lastword $(subst /, ,$*))" \
-	  '/^# [A-Z]/ && rule { section = substr($$0, 3) } { rule = /^# =+$$/ } section == want' \
-	  flow/$(firstword $(subst /, ,$*))/settings.tcl | sha256sum | cmp -s - $@ || \
-	  awk -v want="$(lastword $(subst /, ,$*))" \
-	  '/^# [A-Z]/ && rule { section = substr($$0, 3) } { rule = /^# =+$$/ } section == want' \
-	  flow/$(firstword $(subst /, ,$*))/settings.tcl | sha256sum > $@
-
-section = $(addprefix $(BUILD)/sections/$(1)/,$(addsuffix .sum,$(2)))
-
-# =============================================================================
 # Layout stages
 # =============================================================================
 
 STAGES = 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_place
 COMMON = flow/scripts/load.tcl
 
+sum     = $(addprefix $(BUILD)/$(1)/sums/,$(addsuffix .sum,$(2)))
+section = $(addprefix $(BUILD)/$(1)/sections/,$(addsuffix .sum,$(2)))
+
 # Each stage reads the previous stage's checkpoint, its own script and the
-# sections of the settings that it uses.
+# sections of the settings that it uses. A stamp is rewritten only when the
+# content behind it changes, so a file saved again unchanged restarts no
+# stage, and each ruled section of the settings has a stamp of its own.
 define level_rules
+$(BUILD)/$(1)/sums/%.sum: % FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$* | cmp -s - $$@ || sha256sum $$* > $$@
+
+$(BUILD)/$(1)/sections/%.sum: FORCE
+	@mkdir -p $$(@D)
+	@awk -v want="$$*" '/^# [A-Z]/ && rule { section = substr($$$$0, 3) } { rule = /^# =+$$$$/ } section == want' \
+	  flow/$(1)/settings.tcl | sha256sum | cmp -s - $$@ || \
+	  awk -v want="$$*" '/^# [A-Z]/ && rule { section = substr($$$$0, 3) } { rule = /^# =+$$$$/ } section == want' \
+	  flow/$(1)/settings.tcl | sha256sum > $$@
+
 NETLIST_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
 SDC_$(1)     ?= $(BUILD)/$(1)/synth/$(1).sdc
 $(1)_RUN = LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$$(NETLIST_$(1)) SDC=$$(SDC_$(1)) $$(PNR)
 
-$(BUILD)/$(1)/1_floorplan.odb: $$(call sum,$$(NETLIST_$(1)) $$(SDC_$(1)) $(COMMON) \
+$(BUILD)/$(1)/1_floorplan.odb: $$(call sum,$(1),$$(NETLIST_$(1)) $$(SDC_$(1)) $(COMMON) \
     flow/scripts/1_floorplan.tcl flow/scripts/floorplan_$(1).tcl flow/scripts/pins.tcl) \
   $(call section,$(1),Libraries Floorplan Pins) $(2)
 $(BUILD)/$(1)/2_grid.odb: $(BUILD)/$(1)/1_floorplan.odb \
-  $(call sum,flow/scripts/2_grid.tcl) $(call section,$(1),Grid)
+  $(call sum,$(1),flow/scripts/2_grid.tcl) $(call section,$(1),Grid)
 $(BUILD)/$(1)/3_scan_swap.odb: $(BUILD)/$(1)/2_grid.odb \
-  $(call sum,flow/scripts/3_scan_swap.tcl) $(call section,$(1),Scan)
+  $(call sum,$(1),flow/scripts/3_scan_swap.tcl) $(call section,$(1),Scan)
 $(BUILD)/$(1)/4_global_place.odb: $(BUILD)/$(1)/3_scan_swap.odb \
-  $(call sum,flow/scripts/4_global_place.tcl) $(call section,$(1),Placement)
+  $(call sum,$(1),flow/scripts/4_global_place.tcl) $(call section,$(1),Placement)
 $(BUILD)/$(1)/5_scan_stitch.odb: $(BUILD)/$(1)/4_global_place.odb \
-  $(call sum,flow/scripts/5_scan_stitch.tcl) $(call section,$(1),Scan)
+  $(call sum,$(1),flow/scripts/5_scan_stitch.tcl) $(call section,$(1),Scan)
 $(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/5_scan_stitch.odb \
-  $(call sum,flow/scripts/6_place.tcl) $(call section,$(1),Placement)
+  $(call sum,$(1),flow/scripts/6_place.tcl) $(call section,$(1),Placement)
 
 $(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(STAGES))):
 	@mkdir -p $(BUILD)/$(1)/logs
@@ -117,7 +108,7 @@ $(BUILD)/attn_tile/views/attn_tile.lef:      VIEW = lef
 $(BUILD)/attn_tile/views/attn_tile_slow.lib: VIEW = slow
 $(BUILD)/attn_tile/views/attn_tile_fast.lib: VIEW = fast
 
-$(TILE_VIEWS): $(call tile_stage,6_place) $(call sum,flow/scripts/views.tcl)
+$(TILE_VIEWS): $(call tile_stage,6_place) $(call sum,attn_tile,flow/scripts/views.tcl)
 	@mkdir -p $(@D) $(BUILD)/attn_tile/logs
 	VIEW=$(VIEW) $(attn_tile_RUN) flow/scripts/views.tcl > $(BUILD)/attn_tile/logs/views_$(VIEW).log 2>&1 || \
 	  (tail -20 $(BUILD)/attn_tile/logs/views_$(VIEW).log; exit 1)
