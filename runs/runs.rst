@@ -27,6 +27,7 @@ A2     attn_array placement        +9.1      0        -9.9     94        n/a   3
 A3     attn_array placement        +9.1      0        -9.9     21        n/a   3,719.6      top_first_placement.rst
 A4     attn_array placement        -5.5      -19.3    -9.9     22        n/a   3,673.2      top_first_placement.rst
 A5     attn_array placement        +75.5     0        -9.9     18        n/a   3,620.1      top_first_placement.rst
+A6     attn_array placement        +59.1     0        -9.9     18        n/a   3,621.9
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 
 The hold figures are the unpadded port paths of an ideal clock and are not
@@ -36,10 +37,11 @@ repaired before the clock tree is built.
 ==========
 
 The tile runs T1 to T3 read the tile netlist of 18,201 cells (2,491.5 um2).
-The top runs read a netlist of 17,612 cells of its own (2,787.3 um2 of
-standard cells) in which the output buffer, the normalizer and the output
-SRAM were not yet present, so the floorplan check of the top fails on its
-single SRAM and the spine will widen once they arrive. The reader of the
-layout flow takes no parameter override on an instance, so the top runs read
-a copy of the netlist with the override on the sixteen tile instances taken
-out; synthesis is to write the instances plain.
+The top runs A1 to A5 read a netlist of 17,612 cells of its own (2,787.3 um2
+of standard cells), and A6 a later one of 17,723 cells. In both the output
+buffer, the normalizer and the output SRAM were not yet present, so the
+floorplan check of the top fails on its single SRAM, and the spine will widen
+once they arrive. The reader of the layout flow takes no parameter override
+on an instance, so runs A1 to A5 read a copy of the netlist with the override
+on the sixteen tile instances taken out. From A6 on, synthesis writes the
+instances plain and the flow reads its netlist as it stands.

@@ -77,6 +77,11 @@ proc read_constraints {} {
   set_timing_derate -late 1.05
 
   source $platform/setRC.tcl
+
+  # The platform's values leave M8 and M9 without resistance, which stops a
+  # drop analysis of the mesh; they take the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $dont_use_cells
   if {[ord::db_has_core_rows]} {
     set_routing_layers -signal $route_layers_signal -clock $route_layers_clock
