@@ -12,9 +12,12 @@ Layout Runs
 Every layout run is listed in the following table, the latest last. Slacks
 are taken after placement with ideal clocks and estimated wires: setup at SS
 with 5% on-chip variation and 35 ps of uncertainty, hold at FF. Overflow is
-the router's estimate of the tracks demanded beyond 115% of what detailed
-routing fills with ease. No run has reached routing yet, so none has a DRC
-count. Area is the area of the level's own standard cells, taps excluded.
+in tracks. Up to A5 it is the router's estimate of the demand beyond 115% of
+what detailed routing fills with ease. From A6 on it is the overflow left by
+a global route of the placed design, which the placement stage now runs
+after its checkpoint; T3 measured so also leaves none. No run has reached
+routing yet, so none has a DRC count. Area is the area of the level's own
+standard cells, taps excluded.
 
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 Run    Level      Stage reached    WNS (ps)  TNS (ps) Hold     Overflow  DRC   Area (um2)   Record
@@ -27,7 +30,7 @@ A2     attn_array placement        +9.1      0        -9.9     94        n/a   3
 A3     attn_array placement        +9.1      0        -9.9     21        n/a   3,719.6      top_first_placement.rst
 A4     attn_array placement        -5.5      -19.3    -9.9     22        n/a   3,673.2      top_first_placement.rst
 A5     attn_array placement        +75.5     0        -9.9     18        n/a   3,620.1      top_first_placement.rst
-A6     attn_array placement        +59.1     0        -9.9     18        n/a   3,621.9
+A6     attn_array placement        +59.1     0        -9.9     0         n/a   3,621.9
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 
 The hold figures are the unpadded port paths of an ideal clock and are not

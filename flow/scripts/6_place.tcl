@@ -57,7 +57,26 @@ report_checks -path_delay max -corner ss -digits 1 >> $reports/6_place_setup.rpt
 report_checks -path_delay min -corner ff -digits 1 > $reports/6_place_hold.rpt
 report_design_area >> $reports/6_place.rpt
 
-# Overflow estimate
-check_routability -report_file $reports/6_place_congestion.rpt
-
 save_stage 6_place
+
+# =============================================================================
+# Overflow estimate
+# =============================================================================
+
+# Global routing runs after the checkpoint, which therefore holds no routes.
+file delete $reports/6_place_congestion.rpt
+global_route -allow_congestion -congestion_report_file $reports/6_place_congestion.rpt
+set congested 0
+set overflow 0
+if {[file exists $reports/6_place_congestion.rpt]} {
+  set congestion [open $reports/6_place_congestion.rpt]
+  foreach {match tracks} [regexp -all -inline {congestion:([0-9]+)} [read $congestion]] {
+    incr congested
+    incr overflow $tracks
+  }
+  close $congestion
+}
+set report [open $reports/6_place.rpt a]
+puts $report [format "%-18s %10d" congested_gcells $congested]
+puts $report [format "%-18s %10d" overflow_tracks $overflow]
+close $report
