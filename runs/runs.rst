@@ -31,6 +31,7 @@ A3     attn_array placement        +9.1      0        -9.9     21        n/a   3
 A4     attn_array placement        -5.5      -19.3    -9.9     22        n/a   3,673.2      top_first_placement.rst
 A5     attn_array placement        +75.5     0        -9.9     18        n/a   3,620.1      top_first_placement.rst
 A6     attn_array placement        +59.1     0        -9.9     0         n/a   3,621.9
+A7     attn_array placement        +75.0     0        -11.4    0         n/a   6,906.8      top_full_netlist.rst
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 
 The hold figures are the unpadded port paths of an ideal clock and are not

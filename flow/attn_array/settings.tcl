@@ -28,10 +28,10 @@ set macro_libs_ff       [list $::env(PLATFORM_DIR)/lib/NLDM/$sram_master.lib $ti
 # 1.08 um of wiring room below the south tiles.
 #
 # The spine follows from the top's synthesized cell area at 54% starting
-# utilization over the spine less its SRAMs: 2,787 um2 of standard cells
-# (17,612 cells) / 0.54 = 5,161 um2, plus two SRAMs with 1.08 um halos
+# utilization over the spine less its SRAMs: 5,416 um2 of standard cells
+# (34,795 cells) / 0.54 = 10,029 um2, plus two SRAMs with 1.08 um halos
 # (2 x 18.88 x 44.16 = 1,668 um2), over the core height of 149.58 um, gives
-# 45.7 um, rounded up to 45.90 um (850 sites). The outer tiles stand 1.08 um
+# 78.2 um, rounded up to 78.30 um (1,450 sites). The outer tiles stand 1.08 um
 # inside the core, which leaves room for the ties of their outer pins.
 set site                asap7sc7p5t
 set core_margin         1.080
@@ -40,7 +40,7 @@ set south_strip         2.160
 set north_strip         7.560
 set mid_channel         8.100
 set tile_channel        4.320
-set spine_width         45.900
+set spine_width         78.300
 set utilization_start   54.0
 set utilization_ceiling 70.0
 
@@ -122,4 +122,4 @@ set setup_margin         0
 # Pictures
 # =============================================================================
 
-set image_width          2400
+set image_width          2600
