@@ -60,5 +60,5 @@ The top's own cell count, 34,795, lies above the limit of 34,000 cells in the
 specification's limits, so the size check of sign-off will fail until the
 units shrink or the limit is revisited. Placement and repair add 23% to the
 top's cells and 27% to its area, part of it the scan flops. The A7 netlist
-came from a synthesis into a separate folder; the flow will read the same
-netlist from the synthesis rule's own folder once that is rebuilt.
+came from a synthesis into a separate folder. The make flow, rebuilding the
+top's synthesis in its own folder, reproduced every figure of A7.
