@@ -92,4 +92,5 @@ proc save_stage {stage} {
   global results
   write_db $results/$stage.odb
   write_def $results/$stage.def
+  write_verilog $results/$stage.v
 }
