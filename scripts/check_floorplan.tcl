@@ -457,6 +457,22 @@ dict for {clock counts} $lengths {
   }
 }
 
+# Every scan port pair carries one chain: the level's own and two for each
+# tile.
+set tile_chains 0
+foreach {pattern per_block} $scan_block_chains {
+  foreach instance $macros {
+    if {[string match $pattern [string map {\\ {}} [$instance getName]]]} {
+      incr tile_chains $per_block
+    }
+  }
+}
+set scan_ports [llength [lmap bterm [$block getBTerms] {expr {[string match {scan_in*} [$bterm getName]] ? 1 : [continue]}}]]
+puts "chains: [llength $scan_chains] own, $tile_chains in tiles, $scan_ports scan inputs"
+if {[llength $scan_chains] + $tile_chains != $scan_ports} {
+  fail "[expr {[llength $scan_chains] + $tile_chains}] chains for $scan_ports scan inputs"
+}
+
 # Chains of each tile reach the top's ports 2t and 2t + 1.
 foreach {pattern per_block} $scan_block_chains {
   foreach instance $macros {
@@ -469,7 +485,11 @@ foreach {pattern per_block} $scan_block_chains {
       foreach port {scan_in scan_out} {
         set top_port "$port\[[expr {$per_block * $tile + $bit}]\]"
         set net [[$instance findITerm "$port\[$bit\]"] getNet]
-        if {$net eq "NULL" || $top_port ni [lmap bterm [$net getBTerms] {$bterm getName}]} {
+        if {$net eq "NULL"} {
+          fail "$name $port\[$bit\] is open"
+        } elseif {$port eq "scan_in" && [source_port $net] ne $top_port} {
+          fail "$name $port\[$bit\] is not fed from $top_port"
+        } elseif {$port eq "scan_out" && [list port $top_port] ni [scan_loads $net]} {
           fail "$name $port\[$bit\] does not reach $top_port"
         }
       }

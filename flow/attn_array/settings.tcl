@@ -106,7 +106,7 @@ set scan_chains          {{clk scan_in[32] scan_out[32]} {clk scan_in[33] scan_o
                           {clk scan_in[34] scan_out[34]} {clk scan_in[35] scan_out[35]}
                           {ring_clk scan_in[36] scan_out[36]}}
 set scan_sync_first      {*first_stage*}
-set scan_block_chains    {g_tile\[*\].u_tile 2}
+set scan_block_chains    {{g_tile\[*\].u_tile} 2}
 set scan_column_width    10.80
 
 # =============================================================================

@@ -199,24 +199,58 @@ dict for {clock flops} $flops_of_clock {
 # Hardened blocks
 # =============================================================================
 
+# Ports that reach a net through buffers and inverters, either way
+proc buffered_ports {net} {
+  set ports {}
+  set seen [dict create]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      set instance [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$instance getMaster] getName]]} {
+        continue
+      }
+      foreach other [$instance getITerms] {
+        if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $ports
+}
+
 # Chains inside a tile run from its scan_in[k] to its scan_out[k], which the
 # netlist must join to the top's ports of index (chains per tile) t + k.
 foreach {pattern per_block} $scan_block_chains {
+  set blocks 0
   foreach instance [$block getInsts] {
     if {![string match $pattern [string map {\\ {}} [$instance getName]]]} {
       continue
     }
+    incr blocks
     regexp {\[([0-9]+)\]} [string map {\\ {}} [$instance getName]] -> tile
     for {set bit 0} {$bit < $per_block} {incr bit} {
       foreach port {scan_in scan_out} {
         set top_port "$port\[[expr {$per_block * $tile + $bit}]\]"
         set net [[$instance findITerm "$port\[$bit\]"] getNet]
-        if {$net eq "NULL" || $top_port ni [lmap bterm [$net getBTerms] {$bterm getName}]} {
+        if {$net eq "NULL" || $top_port ni [buffered_ports $net]} {
           error "[$instance getName] $port\[$bit\] does not reach $top_port"
         }
       }
     }
     puts $report [format "%-10s %-30s %d chains" block [$instance getName] $per_block]
+  }
+  if {!$blocks} {
+    error "no instance matches $pattern"
   }
 }
 
