@@ -51,7 +51,7 @@ $(1)_RUN = LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$$(NETLIST_$(1)) SDC=$$(SDC_
 
 $(BUILD)/$(1)/1_floorplan.odb: $$(call sum,$(1),$$(NETLIST_$(1)) $$(SDC_$(1)) $(COMMON) \
     flow/scripts/1_floorplan.tcl flow/scripts/floorplan_$(1).tcl flow/scripts/pins.tcl) \
-  $(call section,$(1),Libraries Floorplan Pins) $(2)
+  $(call section,$(1),Libraries Floorplan Pins Scan) $(2)
 $(BUILD)/$(1)/2_grid.odb: $(BUILD)/$(1)/1_floorplan.odb \
   $(call sum,$(1),flow/scripts/2_grid.tcl) $(call section,$(1),Grid)
 $(BUILD)/$(1)/3_scan_swap.odb: $(BUILD)/$(1)/2_grid.odb \
