@@ -27,7 +27,7 @@ cells, twice the area of A6. On the spine of A6 the floorplan check failed::
 The spine was derived again from the new area: 5,415.8 um2 / 0.54 =
 10,029 um2, plus 1,668 um2 for both SRAMs with their halos, over the core
 height of 149.58 um, gives 78.2 um, rounded to 78.30 um. The die grows from
-621 to 644 um wide and keeps its height of 152.82 um, a ratio of 4.2 to 1.
+621 to 644 um wide and keeps its height of 151.74 um, a ratio of 4.2 to 1.
 
 The following table compares the runs.
 
