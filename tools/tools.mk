@@ -105,18 +105,21 @@ eqcheck-attn_array: CONTROL   = control_rule: off
 eqcheck-attn_array: $(BUILD)/attn_array/synth/attn_array.v
 
 # The checker refuses linked paths and inputs in its own folder, so it runs in
-# the real build folder with its inputs one folder below.
+# the real build folder with its inputs one folder below. Where the reference
+# holds an unknown or undriven value, any value of the netlist may match it.
 eqcheck-attn_tile eqcheck-attn_array:
 	@set -e; \
 	work=$$(readlink -f $(BUILD))/$(LEVEL)/eqcheck; \
 	rm -rf $$work; mkdir -p $$work/in; \
 	gatesyn ref --top $(LEVEL) $(addprefix --lib ,$(EQCHECK_LIBS)) \
-	  $(if $(filter attn_array,$(LEVEL)),--blackbox attn_tile) --remove-port scan_out \
+	  $(if $(filter attn_array,$(LEVEL)),--blackbox attn_tile) --remove-port scan_out --hierarchical \
 	  --findings $$work/in/findings.txt -o $$work/in/ref.v $(LEVEL_RTL) \
 	  > $$work/ref.log 2>&1 || (tail -20 $$work/ref.log; exit 1); \
 	tclsh tools/drop_ports.tcl $(LEVEL) scan_out < $(EQCHECK_NETLIST) > $$work/in/netlist.v; \
 	cp -r $(BUILD)/$(LEVEL)/synth/stages $$work/in/stages; \
-	sed -e 's|@TOP@|$(LEVEL)|g' -e 's|@THREADS@|$(THREADS)|' \
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$work/in/findings.txt; then golden_x=dont_care; fi; \
+	sed -e 's|@TOP@|$(LEVEL)|g' -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$golden_x|" \
 	    -e "s|@CLOCKS@|$(CLOCKS)|" -e 's|@CONTROL@|$(CONTROL)|' \
 	    -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(EQCHECK_LIBS)))'|" \
 	    tools/eqcheck.yaml > $$work/job.yaml; \
