@@ -201,7 +201,7 @@ module attn_array (
       assign bcast_in = tile_bcast_out[t-1];
     end
 
-    attn_tile #(.ROWS(2)) u_tile (
+    attn_tile u_tile (
       .clk             (clk),
       .rst_n           (reset_pin),
       .scan_en         (scan_en),

@@ -38,14 +38,10 @@ module attn_pe (
                                               input logic [3:0]  select,
                                               input int          step);
     logic [43:0] result;
-    for (int i = 0; i < 44; i++) begin
-      result[i] = select[0] & data[i];
-      for (int k = 1; k < 4; k++) begin
-        if (i + k * step < 44) begin
-          result[i] = result[i] | (select[k] & data[i + k * step]);
-        end
-      end
-    end
+    result = {44{select[0]}} & data;
+    result = result | ({44{select[1]}} & (data >> step));
+    result = result | ({44{select[2]}} & (data >> (2 * step)));
+    result = result | ({44{select[3]}} & (data >> (3 * step)));
     return result;
   endfunction
 

@@ -74,6 +74,14 @@ module attn_pfifo #(
     end
   end
 
-  assign rd_data = entry[read_pointer];
+  // Head select; a pointer past the last entry never occurs and reads zero
+  always_comb begin
+    rd_data = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (read_pointer == 5'(index)) begin
+        rd_data = entry[index];
+      end
+    end
+  end
 
 endmodule
