@@ -62,9 +62,10 @@ scan_out       out   37      both     scan chain outputs
 -------------
 
 Every stream transfers a beat in a cycle in which valid and ready are both
-high at the rising edge of clk. The array's ready outputs and ``out_valid``
-come straight from flip-flops. ``out_valid`` stays high, with ``out_data``
-and ``out_last`` unchanged, until the beat is taken. A source may raise or
+high at the rising edge of clk. The array's ready outputs come straight from
+flip-flops, and ``out_valid`` is a flip-flop gated with the registered port
+enable of section 5. ``out_valid`` stays high, with ``out_data`` and
+``out_last`` unchanged, until the beat is taken. A source may raise or
 drop valid in any cycle, and its data needs to be valid only in a cycle of
 transfer.
 
@@ -205,10 +206,13 @@ register and one more for the clk-side handshake to settle.
 
 No port accepts a transfer while the logic behind it is in reset. The ready
 outputs (key_ready, value_ready, query_ready, seq_ready), out_valid and
-seq_done come from flip-flops that sample rst_n at the pin. They are low from
+seq_done come from flip-flops that sample rst_n at the pin (out_valid
+through one gate). They are low from
 the second cycle in which rst_n is low until the eighth cycle in which it is
 sampled high, inclusive. A transfer made in the first cycle of rst_n low
 completes at the port and is then discarded by the reset, which reaches the
-logic behind the port one cycle later. ``ring_out_valid`` is low while
-ring_rst_n is low and in the first ring_clk cycle after, and messages that
-arrive then are dropped.
+logic behind the port one cycle later. ring_rst_n is registered at its pin
+in the same way, so a message that arrives in the first ring_clk cycle of
+ring_rst_n low is still forwarded. ``ring_out_valid`` is low from the second
+cycle of ring_rst_n low through the first cycle after it, and messages that
+arrive in those cycles are dropped.
