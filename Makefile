@@ -5,16 +5,20 @@
 BUILD   ?= build
 THREADS ?= 4
 
+# Detailed routing may take 8 threads when the machine is quiet.
+ROUTE_THREADS ?= $(THREADS)
+
 include tools/tools.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export BUILD
 OPENROAD ?= openroad
+PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
 # The command that runs a layout script comes with the tools.
 PNR ?= $(error PNR, the command that runs a layout script, is not set by tools/tools.mk)
 
-.PHONY: place tile-place top-place tile-views images doc-images checks FORCE
+.PHONY: place tile-place top-place tile tile-views tile-gds images doc-images checks FORCE
 .DELETE_ON_ERROR:
 
 place: tile-place top-place
@@ -23,7 +27,8 @@ place: tile-place top-place
 # Layout stages
 # =============================================================================
 
-STAGES = 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_place
+STAGES = 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_place \
+         7_cts 8_route 9_finish
 COMMON = flow/scripts/load.tcl
 
 sum     = $(addprefix $(BUILD)/$(1)/sums/,$(addsuffix .sum,$(2)))
@@ -62,20 +67,55 @@ $(BUILD)/$(1)/5_scan_stitch.odb: $(BUILD)/$(1)/4_global_place.odb \
   $(call sum,$(1),flow/scripts/5_scan_stitch.tcl) $(call section,$(1),Scan)
 $(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/5_scan_stitch.odb \
   $(call sum,$(1),flow/scripts/6_place.tcl) $(call section,$(1),Placement)
+$(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_place.odb \
+  $(call sum,$(1),flow/scripts/7_cts.tcl flow/scripts/cts_$(1).tcl) $(call section,$(1),Clock)
+$(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/7_cts.odb \
+  $(call sum,$(1),flow/scripts/8_route.tcl) $(call section,$(1),Routing)
+$(BUILD)/$(1)/9_finish.odb: $(BUILD)/$(1)/8_route.odb \
+  $(call sum,$(1),flow/scripts/9_finish.tcl) $(call section,$(1),Finish)
+
+$(BUILD)/$(1)/8_route.odb: override THREADS = $(ROUTE_THREADS)
 
 $(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(STAGES))):
 	@mkdir -p $(BUILD)/$(1)/logs
 	$$($(1)_RUN) flow/scripts/$$(basename $$(@F)).tcl > $(BUILD)/$(1)/logs/$$(basename $$(@F)).log 2>&1 || \
 	  (tail -20 $(BUILD)/$(1)/logs/$$(basename $$(@F)).log; exit 1)
+
+# The final DEF of the finish stage, merged with the layouts of its cells
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/9_finish.odb $(call sum,$(1),flow/scripts/gds_merge.py) \
+  $(GDS_MACROS_$(1))
+	$(PYTHON) flow/scripts/gds_merge.py --def $(BUILD)/$(1)/final/$(1).def --top $(1) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $$(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS_$(1))) $$(addprefix --gds ,$(CELL_GDS) $(GDS_MACROS_$(1))) \
+	  $(if $(GDS_EMPTY_$(1)),--allow-empty '$(GDS_EMPTY_$(1))') \
+	  --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1)
 endef
 
+# Cell views of the kit for the GDS merge, and each level's macros. The SRAM
+# has no layout and stays an empty cell, which sign-off takes as a black box.
+VT_TAGS   = L SL R
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS  = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+MACRO_LEFS_attn_array = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/attn_tile/views/attn_tile.lef
+GDS_MACROS_attn_array = $(BUILD)/attn_tile/final/attn_tile.gds
+GDS_EMPTY_attn_array  = fakeram_256x64
+
+# The top reads the tile through its abstract and timing views.
+TILE_VIEWS = $(BUILD)/attn_tile/views/attn_tile.lef \
+             $(BUILD)/attn_tile/views/attn_tile_slow.lib \
+             $(BUILD)/attn_tile/views/attn_tile_typical.lib \
+             $(BUILD)/attn_tile/views/attn_tile_fast.lib
+
 $(eval $(call level_rules,attn_tile,))
-$(eval $(call level_rules,attn_array,$(BUILD)/attn_tile/views/attn_tile.lef $(BUILD)/attn_tile/views/attn_tile_slow.lib $(BUILD)/attn_tile/views/attn_tile_fast.lib))
+$(eval $(call level_rules,attn_array,$(TILE_VIEWS)))
 
 tile_stage = $(BUILD)/attn_tile/$(1).odb
 top_stage  = $(BUILD)/attn_array/$(1).odb
 
 .PHONY: tile-floorplan tile-grid tile-scan-swap tile-global-place tile-scan-stitch
+.PHONY: tile-cts tile-route tile-finish
 .PHONY: top-floorplan top-grid top-scan-swap top-global-place top-scan-stitch
 
 tile-floorplan:    $(call tile_stage,1_floorplan)
@@ -84,6 +124,12 @@ tile-scan-swap:    $(call tile_stage,3_scan_swap)
 tile-global-place: $(call tile_stage,4_global_place)
 tile-scan-stitch:  $(call tile_stage,5_scan_stitch)
 tile-place:        $(call tile_stage,6_place)
+tile-cts:          $(call tile_stage,7_cts)
+tile-route:        $(call tile_stage,8_route)
+tile-finish:       $(call tile_stage,9_finish)
+tile-gds:          $(BUILD)/attn_tile/final/attn_tile.gds
+
+tile: tile-gds tile-views
 
 top-floorplan:     $(call top_stage,1_floorplan)
 top-grid:          $(call top_stage,2_grid)
@@ -98,17 +144,14 @@ top-place:         $(call top_stage,6_place)
 
 # Each view is written in a session of its own, so that a corner's timing
 # model holds that corner's delays alone.
-TILE_VIEWS = $(BUILD)/attn_tile/views/attn_tile.lef \
-             $(BUILD)/attn_tile/views/attn_tile_slow.lib \
-             $(BUILD)/attn_tile/views/attn_tile_fast.lib
-
 tile-views: $(TILE_VIEWS)
 
-$(BUILD)/attn_tile/views/attn_tile.lef:      VIEW = lef
-$(BUILD)/attn_tile/views/attn_tile_slow.lib: VIEW = slow
-$(BUILD)/attn_tile/views/attn_tile_fast.lib: VIEW = fast
+$(BUILD)/attn_tile/views/attn_tile.lef:         VIEW = lef
+$(BUILD)/attn_tile/views/attn_tile_slow.lib:    VIEW = slow
+$(BUILD)/attn_tile/views/attn_tile_typical.lib: VIEW = typical
+$(BUILD)/attn_tile/views/attn_tile_fast.lib:    VIEW = fast
 
-$(TILE_VIEWS): $(call tile_stage,6_place) $(call sum,attn_tile,flow/scripts/views.tcl)
+$(TILE_VIEWS): $(call tile_stage,9_finish) $(call sum,attn_tile,flow/scripts/views.tcl)
 	@mkdir -p $(@D) $(BUILD)/attn_tile/logs
 	VIEW=$(VIEW) $(attn_tile_RUN) flow/scripts/views.tcl > $(BUILD)/attn_tile/logs/views_$(VIEW).log 2>&1 || \
 	  (tail -20 $(BUILD)/attn_tile/logs/views_$(VIEW).log; exit 1)
@@ -118,7 +161,8 @@ $(TILE_VIEWS): $(call tile_stage,6_place) $(call sum,attn_tile,flow/scripts/view
 # =============================================================================
 
 # The place-and-route tool draws none, so the pictures come from the DEF.
-IMAGES = $(BUILD)/attn_tile/images/6_place.png $(BUILD)/attn_array/images/6_place.png
+IMAGES = $(BUILD)/attn_tile/images/6_place.png $(BUILD)/attn_array/images/6_place.png \
+         $(BUILD)/attn_tile/images/8_route.png
 
 images: $(IMAGES)
 
@@ -127,9 +171,25 @@ $(BUILD)/%/images/6_place.png: $(BUILD)/%/6_place.odb flow/scripts/image.tcl
 	LEVEL=$* DEF=$(BUILD)/$*/6_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/scripts/image.tcl > $(@D)/image.log 2>&1 || (tail -20 $(@D)/image.log; exit 1)
 
+$(BUILD)/%/images/8_route.png: $(BUILD)/%/8_route.odb flow/scripts/image.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* DEF=$(BUILD)/$*/8_route.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/scripts/image.tcl > $(@D)/route_image.log 2>&1 || (tail -20 $(@D)/route_image.log; exit 1)
+
 doc-images: $(IMAGES)
 	cp $(BUILD)/attn_tile/images/6_place.png doc/img/attn_tile_place.png
 	cp $(BUILD)/attn_array/images/6_place.png doc/img/attn_array_place.png
+	cp $(BUILD)/attn_tile/images/8_route.png doc/img/attn_tile_route.png
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+.PHONY: signoff-tile
+
+# Every check of the tile, on its synthesized netlist, final DEF and GDS
+signoff-tile: tile
+	signoff run signoff/attn_tile.toml -j $(THREADS) --out $(BUILD)/signoff/attn_tile
 
 # =============================================================================
 # Own checks

@@ -12,6 +12,7 @@ set vt_flavours         {L SL R}
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR* DLL* DHL*}
 set macro_lefs          {}
 set macro_libs_ss       {}
+set macro_libs_tt       {}
 set macro_libs_ff       {}
 
 # =============================================================================
@@ -96,6 +97,45 @@ set route_layers_signal  M2-M6
 set route_layers_clock   M4-M6
 set place_density        0.66
 set setup_margin         0
+
+# =============================================================================
+# Clock
+# =============================================================================
+
+# The tile tree has 250 ps of insertion at SS and 40 ps of skew. The builder
+# gets 30 ps, so that routing and extraction can take the rest. Clock wires
+# are estimated on M5, where the tree is routed, since the platform's average
+# clock wire has nearly three times the resistance.
+set clock_wire_layer     M5
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer    BUFx12f_ASAP7_75t_L
+set clock_max_skew       30
+set clock_insertion_max  250
+set clock_skew_max       40
+
+# Flat timing reads hold inside a tile 4 to 6 ps worse than the tile alone.
+set hold_margin          12
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Detailed routing starts only within about 2% of the period at global
+# route. ASAP7 has no antenna rules, so no diode is named.
+set route_adjustments    {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set route_wns_floor      -25
+set route_seed           0
+set antenna_diode        {}
+
+# =============================================================================
+# Finish
+# =============================================================================
+
+# The filler beside a cell takes its threshold flavour, so each flavour in
+# use has its own.
+set fill_cells           {FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                          FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R}
 
 # =============================================================================
 # Pictures

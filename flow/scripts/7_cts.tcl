@@ -1,0 +1,57 @@
+# =============================================================================
+# 7_cts.tcl : clock tree, timing repair after the tree
+# =============================================================================
+
+set corners {ss ff}
+source flow/scripts/load.tcl
+
+read_stage 6_place
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+
+# =============================================================================
+# Tree
+# =============================================================================
+
+source flow/scripts/cts_$level.tcl
+detailed_placement
+
+# The port budgets count from the mean clock arrival at the registers, which
+# the SDC can find only once the tree stands, so it is read again.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# =============================================================================
+# Figures
+# =============================================================================
+
+estimate_parasitics -placement
+
+set report [open $reports/7_cts.rpt w]
+puts $report [format "%-18s %10.1f ps" setup_wns [worst_slack -max -corner ss]]
+puts $report [format "%-18s %10.1f ps" setup_tns [total_negative_slack -max -corner ss]]
+puts $report [format "%-18s %10.1f ps" hold_wns_ss [worst_slack -min -corner ss]]
+puts $report [format "%-18s %10.1f ps" hold_wns_ff [worst_slack -min -corner ff]]
+close $report
+report_design_area >> $reports/7_cts.rpt
+
+file delete $reports/7_cts_clock.rpt
+foreach corner $corners {
+  report_clock_latency -corner $corner -digits 1 >> $reports/7_cts_clock.rpt
+  report_clock_skew -corner $corner -digits 1 >> $reports/7_cts_clock.rpt
+}
+
+report_checks -path_delay max -corner ss -digits 1 > $reports/7_cts_setup.rpt
+report_checks -path_delay min -corner ff -digits 1 > $reports/7_cts_hold.rpt
+
+save_stage 7_cts

@@ -1,0 +1,88 @@
+# =============================================================================
+# 8_route.tcl : global route, repair, detailed route and antennas
+# =============================================================================
+
+set corners {ss ff}
+source flow/scripts/load.tcl
+
+read_stage 7_cts
+set ::clock_tree_built 1
+read_constraints
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# Without -allow_congestion the router stops on any overflow left.
+global_route -congestion_report_file $reports/8_route_congestion.rpt
+estimate_parasitics -global_routing
+
+# =============================================================================
+# Repair on global routes
+# =============================================================================
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+estimate_parasitics -global_routing
+
+set setup_wns [worst_slack -max -corner ss]
+set report [open $reports/8_global_route.rpt w]
+puts $report [format "%-18s %10.1f ps" setup_wns $setup_wns]
+puts $report [format "%-18s %10.1f ps" setup_tns [total_negative_slack -max -corner ss]]
+puts $report [format "%-18s %10.1f ps" hold_wns_ss [worst_slack -min -corner ss]]
+puts $report [format "%-18s %10.1f ps" hold_wns_ff [worst_slack -min -corner ff]]
+close $report
+report_design_area >> $reports/8_global_route.rpt
+report_checks -path_delay max -corner ss -digits 1 > $reports/8_global_route_setup.rpt
+report_checks -path_delay min -corner ff -digits 1 > $reports/8_global_route_hold.rpt
+
+# A layout far from timing is not worth the detailed route, which takes most
+# of the stage.
+if {$setup_wns < $route_wns_floor} {
+  error "setup slack $setup_wns ps at global route is below $route_wns_floor ps"
+}
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+
+file delete $reports/8_route_drc.rpt
+detailed_route -output_drc $reports/8_route_drc.rpt -or_seed $route_seed -verbose 1
+
+# =============================================================================
+# Antennas
+# =============================================================================
+
+set antennas [check_antennas -report_file $reports/8_route_antenna.rpt]
+if {$antennas && [llength $antenna_diode]} {
+  repair_antennas $antenna_diode
+  detailed_route -output_drc $reports/8_route_drc.rpt -or_seed $route_seed -verbose 1
+  set antennas [check_antennas -report_file $reports/8_route_antenna.rpt]
+}
+
+set violations 0
+if {[file exists $reports/8_route_drc.rpt]} {
+  set markers [open $reports/8_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $markers]]
+  close $markers
+}
+
+set report [open $reports/8_route.rpt w]
+puts $report [format "%-18s %10d" route_violations $violations]
+puts $report [format "%-18s %10d" antenna_nets $antennas]
+close $report
+
+save_stage 8_route
+
+if {$violations} {
+  error "$violations routing violations left, see $reports/8_route_drc.rpt"
+}
