@@ -1,0 +1,125 @@
+# =============================================================================
+# clock_tree_check.tcl : flat insertion delay and skew of each clock
+# =============================================================================
+
+source scripts/read_flat.tcl
+
+set insertion_limit 595.0
+set skew_limit      100.0
+
+set_propagated_clock [all_clocks]
+
+# =============================================================================
+# Arrival at every sink
+# =============================================================================
+
+# Sinks are the clock pins of every flip-flop, tile flip-flops included,
+# and of both SRAMs. Clock gates pass the clock on and are no sinks.
+# Insertion is the latest arrival with the late derate, measured from the
+# clock port, whose modelled driver it includes. Skew is the spread of the
+# arrivals midway between early and late, where the two derates cancel.
+set groups [dict create]
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} {
+    incr unclocked
+    continue
+  }
+  set clock [get_name [lindex $clocks 0]]
+
+  set name [get_full_name $pin]
+  if {[regexp {^g_tile\[([0-9]+)\]\.u_tile/} $name -> tile]} {
+    set group "tile $tile"
+  } elseif {[get_property [get_lib_cells -of_objects [$pin instance]] is_memory]} {
+    set group sram
+  } else {
+    set group top
+  }
+
+  set late  [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  dict lappend groups "$clock,$group" [list $late [expr {($early + $late) / 2}] $name]
+}
+
+if {$unclocked} {
+  fail "$unclocked register clock pins reached by no clock"
+}
+if {![dict size $groups]} {
+  puts "FAIL no register clock pins found"
+  exit 1
+}
+
+# =============================================================================
+# Table by group
+# =============================================================================
+
+puts ""
+puts "Clock insertion and skew at $code, [expr {$routed ? {routed, with parasitics} : {placed, no parasitics}}]"
+puts ""
+puts [format "%-9s  %-8s  %6s  %12s  %12s  %12s" clock group sinks "mid min (ps)" "mid max (ps)" "late max (ps)"]
+
+set summary [dict create]
+foreach key [lsort -dictionary [dict keys $groups]] {
+  lassign [split $key ,] clock group
+  set sinks [dict get $groups $key]
+  set lates [lsort -real [lmap sink $sinks {lindex $sink 0}]]
+  set mids  [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+  puts [format "%-9s  %-8s  %6d  %12.1f  %12.1f  %12.1f" $clock $group [llength $sinks] \
+    [lindex $mids 0] [lindex $mids end] [lindex $lates end]]
+
+  foreach sink $sinks {
+    lassign $sink late mid name
+    if {![dict exists $summary $clock]} {
+      dict set summary $clock [list $late $name $mid $name $mid $name]
+    }
+    lassign [dict get $summary $clock] worst worst_name low low_name high high_name
+    if {$late > $worst} {
+      set worst $late
+      set worst_name $name
+    }
+    if {$mid < $low} {
+      set low $mid
+      set low_name $name
+    }
+    if {$mid > $high} {
+      set high $mid
+      set high_name $name
+    }
+    dict set summary $clock [list $worst $worst_name $low $low_name $high $high_name]
+  }
+}
+
+# =============================================================================
+# Limits
+# =============================================================================
+
+puts ""
+puts [format "%-9s  %14s  %10s  %10s  %10s" clock "insertion (ps)" limit "skew (ps)" limit]
+dict for {clock figures} $summary {
+  lassign $figures worst worst_name low low_name high high_name
+  set skew [expr {$high - $low}]
+  puts [format "%-9s  %14.1f  %10.1f  %10.1f  %10.1f" $clock $worst $insertion_limit $skew $skew_limit]
+  if {$worst > $insertion_limit} {
+    fail [format "%s insertion %.1f ps at %s" $clock $worst $worst_name]
+  }
+  if {$skew > $skew_limit} {
+    fail [format "%s skew %.1f ps, from %s to %s" $clock $skew $low_name $high_name]
+  }
+}
+foreach clock {clk ring_clk} {
+  if {![dict exists $summary $clock]} {
+    fail "no sinks on $clock"
+  }
+}
+puts ""
+
+if {!$routed} {
+  puts "note: no parasitics, so the clock nets carry pin loads only"
+}
+if {$failures} {
+  puts "clock tree $code: FAIL ($failures)"
+  exit 1
+}
+puts "clock tree $code: pass"
+exit 0
