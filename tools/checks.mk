@@ -1,0 +1,118 @@
+# =============================================================================
+# checks.mk : scan shift, four-state, flat timing and clock tree runs
+# =============================================================================
+
+BUILD   ?= build
+THREADS ?= 4
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+CHECKS_DIR = $(BUILD)/checks
+SIM        = poppy sim --timescale 1ps/1ps --threads $(THREADS)
+TIMER      = laypnr -no_init -no_splash -exit -threads $(THREADS)
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+# Each level's final netlist once it is routed, else its placed one. The
+# parasitics are read only when both levels are routed, since a flat run
+# with wires on one level and none on the other times neither.
+TOP_FINAL  = $(BUILD)/attn_array/final
+TILE_FINAL = $(BUILD)/attn_tile/final
+
+CHECK_TOP_NETLIST  ?= $(firstword $(wildcard $(TOP_FINAL)/attn_array.v) $(BUILD)/attn_array/6_place.v)
+CHECK_TILE_NETLIST ?= $(firstword $(wildcard $(TILE_FINAL)/attn_tile.v) $(BUILD)/attn_tile/6_place.v)
+
+CHECK_ROUTED    = $(and $(wildcard $(TOP_FINAL)/attn_array.v),$(wildcard $(TILE_FINAL)/attn_tile.v))
+CHECK_TOP_SPEF  ?= $(if $(CHECK_ROUTED),$(TOP_FINAL)/attn_array.spef)
+CHECK_TILE_SPEF ?= $(if $(CHECK_ROUTED),$(TILE_FINAL)/attn_tile.spef)
+
+CHECK_RTL   ?= $(sort $(wildcard rtl/*.sv))
+SRAM_MODEL  ?= tb/fakeram_256x64.sv
+CELL_MODELS  = $(CHECKS_DIR)/cells/cells.f
+
+# Flip-flops of a netlist, each of which must sit on a chain
+count_flops = $$(grep -cE '^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_' $(1))
+
+# A run passes on exit 0 and its own verdict line; a crash, a time-out or a
+# missing line fails it.
+verdict = grep -qx '$(2)' $(1) || (echo "FAIL no '$(2)' in $(1)"; exit 1)
+
+need = @for file in $(1); do test -f $$file || { echo "FAIL missing input $$file"; exit 1; }; done
+
+.PHONY: own-checks scan-shift scan-shift-tile scan-shift-top xcheck xcheck-rtl xcheck-netlist
+.PHONY: flat-timing flat-timing-ss flat-timing-ff clock-tree clock-tree-ss clock-tree-ff
+
+own-checks: scan-shift xcheck flat-timing clock-tree
+
+# -----------------------------------------------------------------------------
+# Cell models for netlist runs
+# -----------------------------------------------------------------------------
+$(CELL_MODELS): scripts/sim_cells.sh tests/seq_cells.sv
+	scripts/sim_cells.sh $(CHECKS_DIR)/cells
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+scan-shift: scan-shift-tile scan-shift-top
+
+scan-shift-tile: $(CELL_MODELS)
+	$(call need,$(CHECK_TILE_NETLIST))
+	@mkdir -p $(CHECKS_DIR)/scan_tile
+	$(SIM) -nospecify -f $(CELL_MODELS) $(CHECK_TILE_NETLIST) tests/scan_chain.sv tests/scan_shift_tile_tb.sv \
+	  --top scan_shift_tile_tb +flops=$(call count_flops,$(CHECK_TILE_NETLIST)) \
+	  > $(CHECKS_DIR)/scan_tile/sim.log 2>&1; status=$$?; \
+	  sed -n '/chain  /,$$p' $(CHECKS_DIR)/scan_tile/sim.log; test $$status -eq 0
+	@$(call verdict,$(CHECKS_DIR)/scan_tile/sim.log,SCAN PASS)
+
+scan-shift-top: $(CELL_MODELS)
+	$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(SRAM_MODEL))
+	@mkdir -p $(CHECKS_DIR)/scan_top
+	$(SIM) -nospecify -f $(CELL_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(SRAM_MODEL) \
+	  tests/scan_chain.sv tests/scan_shift_array_tb.sv --top scan_shift_array_tb \
+	  +top_flops=$(call count_flops,$(CHECK_TOP_NETLIST)) +tile_flops=$(call count_flops,$(CHECK_TILE_NETLIST)) \
+	  > $(CHECKS_DIR)/scan_top/sim.log 2>&1; status=$$?; \
+	  sed -n '/chain  /,$$p' $(CHECKS_DIR)/scan_top/sim.log; test $$status -eq 0
+	@$(call verdict,$(CHECKS_DIR)/scan_top/sim.log,SCAN PASS)
+
+# -----------------------------------------------------------------------------
+# Four-state run after reset
+# -----------------------------------------------------------------------------
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	$(call need,$(CHECK_RTL) $(SRAM_MODEL))
+	@mkdir -p $(CHECKS_DIR)/xcheck_rtl
+	$(SIM) $(CHECK_RTL) $(SRAM_MODEL) tests/seq_cells.sv tests/xcheck_tb.sv --top xcheck_tb \
+	  > $(CHECKS_DIR)/xcheck_rtl/sim.log 2>&1; status=$$?; \
+	  sed -n '/ output /,$$p' $(CHECKS_DIR)/xcheck_rtl/sim.log; test $$status -eq 0
+	@$(call verdict,$(CHECKS_DIR)/xcheck_rtl/sim.log,XCHECK PASS)
+
+xcheck-netlist: $(CELL_MODELS)
+	$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(SRAM_MODEL))
+	@mkdir -p $(CHECKS_DIR)/xcheck_netlist
+	$(SIM) -nospecify -f $(CELL_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(SRAM_MODEL) \
+	  tests/xcheck_tb.sv --top xcheck_tb \
+	  > $(CHECKS_DIR)/xcheck_netlist/sim.log 2>&1; status=$$?; \
+	  sed -n '/ output /,$$p' $(CHECKS_DIR)/xcheck_netlist/sim.log; test $$status -eq 0
+	@$(call verdict,$(CHECKS_DIR)/xcheck_netlist/sim.log,XCHECK PASS)
+
+# -----------------------------------------------------------------------------
+# Flat timing and clock tree, one session a corner
+# -----------------------------------------------------------------------------
+FLAT_ENV = TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+           TOP_SPEF=$(CHECK_TOP_SPEF) TILE_SPEF=$(CHECK_TILE_SPEF)
+
+flat-timing: flat-timing-ss flat-timing-ff
+clock-tree: clock-tree-ss clock-tree-ff
+
+flat-timing-ss flat-timing-ff: CHECK_SCRIPT = scripts/flat_timing.tcl
+clock-tree-ss clock-tree-ff:   CHECK_SCRIPT = scripts/clock_tree_check.tcl
+flat-timing-ss clock-tree-ss:  CHECK_CORNER = ss
+flat-timing-ff clock-tree-ff:  CHECK_CORNER = ff
+
+flat-timing-ss flat-timing-ff clock-tree-ss clock-tree-ff:
+	@mkdir -p $(CHECKS_DIR)/flat
+	$(FLAT_ENV) CORNER=$(CHECK_CORNER) $(TIMER) $(CHECK_SCRIPT) > $(CHECKS_DIR)/flat/$@.log 2>&1; status=$$?; \
+	  grep -vE '^(read |generated-by|\[WARNING)' $(CHECKS_DIR)/flat/$@.log; test $$status -eq 0
+	@grep -qE ': pass$$' $(CHECKS_DIR)/flat/$@.log || (echo "FAIL no verdict in $(CHECKS_DIR)/flat/$@.log"; exit 1)
