@@ -9,6 +9,7 @@ THREADS ?= 4
 ROUTE_THREADS ?= $(THREADS)
 
 include tools/tools.mk
+include tools/checks.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export BUILD
