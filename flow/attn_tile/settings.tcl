@@ -64,6 +64,9 @@ set pins_south_spread    {rst_n scan_en scan_in* scan_out*}
 set pins_inner_rows      {score_out 44 bcast_in 17 score_out_valid 1}
 set pins_outer_partner   {score_out score_in bcast_in bcast_out}
 
+# Each port that switches gets a buffer of its own after placement.
+set port_buffer          BUFx4_ASAP7_75t_L
+
 # =============================================================================
 # Grid
 # =============================================================================

@@ -10,6 +10,15 @@ read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 
 # =============================================================================
+# Port buffers
+# =============================================================================
+
+# Sign-off asks for a buffer at every port that switches, so that the level
+# above sees one known load and drive at each pin. The clock and the ports
+# held by case analysis are left out.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# =============================================================================
 # Tree
 # =============================================================================
 
