@@ -1014,8 +1014,11 @@ module attn_array_tb;
         take_key();
       if (value_go)
         take_value();
-      if (seq_done === 1'b1)
+      // a start in the cycle of seq_done still leaves BUSY low between groups
+      if (seq_done === 1'b1) begin
         take_done();
+        history_set(HISTORY_STATUS, status_value());
+      end
       if (start_go)
         take_start();
       if (out_go)
