@@ -902,6 +902,7 @@ module attn_array_tb;
     int              row = beat_index / 8;
     int              wrong = 0;
     string           first = "";
+    string           which = "";
     if (beat_index == GROUP_BEATS - 1) begin
       if (!last)
         fail($sformatf("group %0d: statistics beat without out_last", number));
@@ -920,12 +921,13 @@ module attn_array_tb;
         if (wrong == 0)
           first = $sformatf("element %0d expected %s got %s (A %0d)", e, fp32_text(expected[32*i +: 32]),
                             fp32_text(data[32*i +: 32]), model.acc[row][e]);
+        which = {which, $sformatf(" %0d", e)};
         wrong++;
       end
     end
     if (wrong > 0)
-      fail($sformatf("group %0d beat %0d row %0d: %0d of 8 elements differ, first %s; row l %0d m %0d nan %0d, sv %0d, %0d keys",
-                     number, beat_index, row, wrong, first, model.running_sum[row], model.running_max[row],
+      fail($sformatf("group %0d beat %0d row %0d: elements%s differ, first %s; row l %0d m %0d nan %0d, sv %0d, %0d keys",
+                     number, beat_index, row, which, first, model.running_sum[row], model.running_max[row],
                      model.row_nan[row], model.value_scale, model.keys));
   endfunction
 
