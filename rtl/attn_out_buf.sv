@@ -179,7 +179,11 @@ module attn_out_buf (
     if (stats_load) begin
       out_data <= stats_beat;
     end else if (read_returned) begin
-      out_data[64*returned_lane +: 64] <= returned_word;
+      for (int word = 0; word < 4; word++) begin
+        if (returned_lane == 2'(word)) begin
+          out_data[64*word +: 64] <= returned_word;
+        end
+      end
     end
   end
 
