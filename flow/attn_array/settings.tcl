@@ -15,6 +15,7 @@ set vt_flavours         {L SL R}
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR* DLL* DHL*}
 set macro_lefs          [list $::env(PLATFORM_DIR)/lef/$sram_master.lef $tile_views/$tile_master.lef]
 set macro_libs_ss       [list $::env(PLATFORM_DIR)/lib/NLDM/$sram_master.lib $tile_views/${tile_master}_slow.lib]
+set macro_libs_tt       [list $::env(PLATFORM_DIR)/lib/NLDM/$sram_master.lib $tile_views/${tile_master}_typical.lib]
 set macro_libs_ff       [list $::env(PLATFORM_DIR)/lib/NLDM/$sram_master.lib $tile_views/${tile_master}_fast.lib]
 
 # =============================================================================
@@ -68,6 +69,9 @@ set pins_north_centre    {clk rst_n key_valid key_scale* key_ready value_valid v
                           seq_* query_*}
 set pins_south_centre    {out_* ring_* scan_en}
 
+# Each port that switches gets a buffer of its own after placement.
+set port_buffer          BUFx4_ASAP7_75t_L
+
 # =============================================================================
 # Grid
 # =============================================================================
@@ -117,6 +121,68 @@ set route_layers_signal  M2-M7
 set route_layers_clock   M4-M7
 set place_density        0.60
 set setup_margin         0
+
+# =============================================================================
+# Clock
+# =============================================================================
+
+# The trunks are built by hand and the tree builder adds only the local
+# trees below their taps. Clock wires are estimated on M5, where the local
+# trees run, since the platform's average clock wire has nearly three times
+# the resistance. The trunks are routed on M6 and M7 at double width and
+# spacing.
+set clock_wire_layer     M5
+set clock_trunk_layers   M6-M7
+set clock_trunk_buffer   BUFx16f_ASAP7_75t_L
+set clock_tap_buffer     BUFx24_ASAP7_75t_L
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer    BUFx12f_ASAP7_75t_L
+
+# Each trunk runs 2 um above the clock pins of its tile row, in the north
+# strip or the mid channel. A run longer than the repeater span gets evenly
+# spaced repeaters.
+set clock_trunk_rise     2.0
+set clock_repeater_span  100.0
+
+# A local tree is padded at its root in steps of about 25 ps, the delay of
+# one pad at SS, and the size of its last pad sets the remainder.
+set clock_pad_buffer     BUFx12f_ASAP7_75t_L
+set clock_pad_sizes      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                          BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_pad_step       25
+
+# Budgets at SS: the trunk to the tile pins 300 ps with 20 ps of spread, the
+# local trees 30 ps each, and 595 ps and 100 ps flat from the clk pin.
+set clock_trunk_max      300
+set clock_trunk_skew     20
+set clock_max_skew       30
+set clock_insertion_max  595
+set clock_skew_max       100
+
+# Hold across a tile edge is read through the tile's timing model, and flat
+# timing reads it a few picoseconds worse.
+set hold_margin          10
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Detailed routing starts only within about 2% of the period at global
+# route. ASAP7 has no antenna rules, so no diode is named.
+set route_adjustments    {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_wns_floor      -25
+set route_seed           0
+set antenna_diode        {}
+
+# =============================================================================
+# Finish
+# =============================================================================
+
+# The filler beside a cell takes its threshold flavour, so each flavour in
+# use has its own.
+set fill_cells           {FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+                          FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                          FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R}
 
 # =============================================================================
 # Pictures

@@ -62,14 +62,18 @@ foreach instance [$block getInsts] {
   set height [ord::dbu_to_microns [$master getHeight]]
   if {[string match $sram_query_pattern $name]} {
     set location [list [expr {$spine_x1 - $sram_halo - $width}] [expr {$core_top - $sram_halo - $height}]]
+    set edge north
     set orient R0
   } elseif {[string match $sram_output_pattern $name]} {
     set location [list [expr {$spine_x0 + $sram_halo}] [expr {$core_margin + $sram_halo}]]
+    set edge south
     set orient MY
   } else {
     error "SRAM $name is neither the query nor the output SRAM"
   }
   place_macro -macro_name [$instance getName] -location $location -orientation $orient
+  set sram_x0 [expr {[lindex $location 0] - $sram_halo}]
+  dict set sram_span $edge [list $sram_x0 [expr {$sram_x0 + $width + 2 * $sram_halo}]]
   incr srams
 }
 puts "SRAMs placed: $srams"
@@ -135,14 +139,26 @@ for {set column 0} {$column < 8} {incr column} {
   spread_pins $ports north [expr {$x0 + 1.0}] [expr {$x1 - 1.0}]
 }
 
-spread_pins [ports_matching $pins_north_centre] north $spine_x0 $spine_x1
+# The centre pins keep clear of the SRAM at their end of the spine. The
+# SRAM blocks M1 to M4, so the wires of pins above it could leave only
+# sideways through the thin strip at the die edge, which overflowed there.
+proc beside_sram {edge} {
+  global spine_x0 spine_x1 sram_span
+  lassign [dict get $sram_span $edge] x0 x1
+  if {$x0 - $spine_x0 > $spine_x1 - $x1} {
+    return [list $spine_x0 $x0]
+  }
+  return [list $x1 $spine_x1]
+}
+
+spread_pins [ports_matching $pins_north_centre] north {*}[beside_sram north]
 
 # Output, ring and the top's own chains under the spine
 set centre_ports [ports_matching $pins_south_centre]
 foreach chain $scan_chains {
   lappend centre_ports [lindex $chain 1] [lindex $chain 2]
 }
-spread_pins $centre_ports south $spine_x0 $spine_x1
+spread_pins $centre_ports south {*}[beside_sram south]
 
 # Each tile's chains come out below its column.
 lassign $scan_block_chains pattern per_tile
