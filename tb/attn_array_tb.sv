@@ -1666,6 +1666,8 @@ module attn_array_tb;
     query_t queries;
     row_t   key;
     row_t   value;
+    logic [7:0] near_nan [14] = '{8'h7E, 8'h7D, 8'h7B, 8'h77, 8'h6F, 8'h5F, 8'h3F,
+                                  8'hFE, 8'hFD, 8'hFB, 8'hF7, 8'hEF, 8'hDF, 8'hBF};
     set_traffic(90, 90, 100, 90);
     ring_background = 1'b1;
 
@@ -1736,6 +1738,17 @@ module attn_array_tb;
     for (int i = 0; i < 9; i++)
       push_rows(operands::filled(8'hB8), 6'd0, operands::row(STYLE_NORMAL), 6'd0);
     push_group(7, 10);
+
+    // codes one bit away from NaN are numbers in every lane
+    load_slot(0, operands::uniform(8'h5F), 6'(-6));
+    for (int i = 0; i < 14; i++) begin
+      key   = operands::filled(near_nan[i % 14]);
+      value = operands::filled(near_nan[(i + 5) % 14]);
+      push_rows(key, 6'(-4), value, 6'd0);
+    end
+    push_group(0, 14);
+    load_slot(1, operands::uniform(8'hDF), 6'(-6));
+    random_group(1, 10, STYLE_NORMAL, STYLE_NORMAL, 6'(-4), 6'd0);
 
     // one-key groups
     for (int g = 0; g < 4; g++) begin

@@ -1,0 +1,54 @@
+.. ===========================================================================
+.. bench_mutants.rst : first coverage and mutant run of the bench
+.. ===========================================================================
+
+=============================
+First Coverage and Mutant Run
+=============================
+
+1 Run
+=====
+
+The function checks of the top (lock, design, bench, coverage and mutants)
+ran on the complete RTL once every bench run passed. They took 14 minutes on
+the shared machine, most of it in the mutant runs.
+
+============ ========================== ===================================
+Check        Result                     Figure
+============ ========================== ===================================
+bench        14 of 14 items passed      bench_group_cycles 1,247, last beat
+                                        at 1,471 cycles
+coverage     lines and branches pass    above the 90% bars
+mutants      both bars pass             five survivors, listed below
+============ ========================== ===================================
+
+The first attempt failed every run with no mutant switched on: as the
+mutation flow reads the RTL, the output buffer's variable part-select wrote
+only word 0 of each beat. The beat is now assembled with a word select, which
+every reading takes the same way.
+
+2 Survivors
+===========
+
+Each survivor of the run is listed in the following table with what was done
+about it.
+
+======================================== =========================================================
+Survivor                                 Answer
+======================================== =========================================================
+5: query NaN test of the east lane       killed by a new corners group whose queries are 0x5F
+compares against 0x5F                    and 0xDF and whose keys and values are every code one
+                                         bit away from NaN; the mutant now fails that group
+8: ring snapshot copy of CYCLES taken    no test: the snapshot data is held stable for as long as
+on every cycle of a request              the request is high, so taking it again gives the same
+                                         value
+94: bit 17 of GROUPS stuck at 0          no short test: it needs 131,072 groups
+96: accumulate enable stuck high in      no test: every other op carries zero p and shift, so an
+one tile row                             accumulate on them adds zero and keeps the value
+105: done pulse not qualified by the     no test: the output buffer reports a written group only
+WRITE state                              while the sequencer waits in WRITE
+======================================== =========================================================
+
+The answers for 8, 96 and 105 rest on reading the RTL, not on a proof. The
+mutant check was not run again after the new corners group, so survivor 5 is
+shown killed by a run of that group on a hand-made copy of the mutant only.
