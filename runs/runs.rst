@@ -15,9 +15,9 @@ with 5% on-chip variation and 35 ps of uncertainty, hold at FF. Overflow is
 in tracks. Up to A5 it is the router's estimate of the demand beyond 115% of
 what detailed routing fills with ease. From A6 on it is the overflow left by
 a global route of the placed design, which the placement stage now runs
-after its checkpoint; T3 measured so also leaves none. No run has reached
-routing yet, so none has a DRC count. Area is the area of the level's own
-standard cells, taps excluded.
+after its checkpoint; T3 measured so also leaves none. Runs that stop at
+placement have no DRC count. Area is the area of the level's own standard
+cells, taps excluded.
 
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 Run    Level      Stage reached    WNS (ps)  TNS (ps) Hold     Overflow  DRC   Area (um2)   Record
@@ -32,10 +32,19 @@ A4     attn_array placement        -5.5      -19.3    -9.9     22        n/a   3
 A5     attn_array placement        +75.5     0        -9.9     18        n/a   3,620.1      top_first_placement.rst
 A6     attn_array placement        +59.1     0        -9.9     0         n/a   3,621.9
 A7     attn_array placement        +75.0     0        -11.4    0         n/a   6,906.8      top_full_netlist.rst
+T4     attn_tile  GDS              +14.9     0        +7.6     0         0     n/a          tile_first_route.rst
+T5     attn_tile  GDS              +48.1     0        +10.9    0         0     2,852.5      tile_first_route.rst
+T6     attn_tile  GDS              +47.0     0        +9.2     0         0     2,881.2      tile_first_route.rst
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 
 The hold figures are the unpadded port paths of an ideal clock and are not
 repaired before the clock tree is built.
+
+From T4 on, the tile is routed, and its slacks are those of the extracted
+layout with the clock tree, as sign-off reads them for T5 and T6 and as the
+flow reads them for T4. DRC counts the violations left by the router and
+those of the kit's deck in the GDS. The deck ran on T5 and T6 only, and the
+cell area of T4 was not recorded.
 
 2 Netlists
 ==========
