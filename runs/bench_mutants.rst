@@ -52,3 +52,29 @@ WRITE state                              while the sequencer waits in WRITE
 The answers for 8, 96 and 105 rest on reading the RTL, not on a proof. The
 mutant check was not run again after the new corners group, so survivor 5 is
 shown killed by a run of that group on a hand-made copy of the mutant only.
+
+3 Tile
+======
+
+The same checks of the tile, with the mutants drawn in the tile's modules and
+the top's bench running all sixteen copies, took 3.5 minutes. Coverage and
+both mutant bars passed with seven survivors, all in the tile's reset and
+clock gate enable, as the following table gives.
+
+======================================== =========================================================
+Survivor                                 Answer
+======================================== =========================================================
+18, 96, 106: a PE clock gate enable      no test: the gate only saves power. An open gate clocks
+held open, by its OR term or by the      registers whose next value, with zero p and no shift,
+tile reset as the gate sees it           equals their value
+91, 94, 102: the tile's registered       no test: while rst_n is low the spine sends only NOP ops
+reset lost, or a valid flag left set     and invalid rows, which flush every op and valid register
+at reset                                 of the tile within three cycles, so the tile's own reset
+                                         changes no output in a reset of the minimum length
+98: the value valid flag stuck high      no test: the flag only passes to value_out_valid, which
+                                         the spine does not read; ACC ops carry the timing
+======================================== =========================================================
+
+Survivor 98 shows that the value valid flags serve no function in the array
+as built. They stay as ports of the tile because the plan gives each key and
+value hop its valid flag.
