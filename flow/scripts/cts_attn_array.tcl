@@ -16,7 +16,9 @@ proc instance_centre {instance} {
                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# A clock buffer centred on a point, driving a new clock net of its own name
+# A clock buffer centred on a point, driving a new clock net. The net's name
+# must differ from the buffer's, since a parasitics file names both alike and
+# the timer then takes the net's nodes for pins of the buffer.
 proc clock_buffer {name cell x y input} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -25,11 +27,11 @@ proc clock_buffer {name cell x y input} {
                       [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   lappend ::clock_trunk_cells $name
-  lappend ::clock_trunk_nets $name
+  lappend ::clock_trunk_nets ${name}_out
   return $output
 }
 
@@ -365,7 +367,7 @@ dict for {tap members} $groups {
   set pads {}
   while {$target - [dict get $arrival $tap] > $step / 2} {
     set pad [insert_buffer -buffer_cell $clock_pad_buffer -net [$net getName] -location [list $x $y] \
-      -buffer_name clk_pad_[join $tap _]_ -net_name clk_pad_[join $tap _]_]
+      -buffer_name clk_pad_[join $tap _]_ -net_name clk_pad_[join $tap _]_out_]
     lappend pads $pad
     estimate_parasitics -placement
     set now [mean_arrival [group_sample $tap]]
