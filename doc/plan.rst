@@ -757,6 +757,15 @@ Floorplan check         utilization, keep-outs, pin sides, macro orientation, as
 Until the first synthesis and placement, each size, area, delay and drop in
 this plan is an estimate.
 
+12.1 RTL freeze
+---------------
+
+The RTL is frozen from the revision that adds this section. Every bench run
+then passed bit-exact, coverage of lines and branches was above 90% at both
+levels, and both levels were routed (runs T6 and A10). A later change to the
+RTL needs a reason from a report, a review or a failing test, which its
+commit names. Coverage joins the checks of every landing from here on.
+
 13 Known Risks
 ==============
 

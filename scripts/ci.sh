@@ -66,10 +66,10 @@ tools_present() {
 step tools tools_present
 
 step signoff-function-attn_array signoff_step "$LOGS/signoff-function-attn_array" \
-  signoff/attn_array.toml --only lock,design,bench,mutants --out "$BUILD/ci/signoff/attn_array"
+  signoff/attn_array.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/signoff/attn_array"
 
 step signoff-function-attn_tile signoff_step "$LOGS/signoff-function-attn_tile" \
-  signoff/attn_tile.toml --only lock,design,bench,mutants --out "$BUILD/ci/signoff/attn_tile"
+  signoff/attn_tile.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/signoff/attn_tile"
 
 step four-state make xcheck-rtl BUILD="$BUILD" THREADS="$THREADS"
 
