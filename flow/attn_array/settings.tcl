@@ -159,9 +159,10 @@ set clock_max_skew       30
 set clock_insertion_max  595
 set clock_skew_max       100
 
-# Hold across a tile edge is read through the tile's timing model, and flat
-# timing reads it a few picoseconds worse.
-set hold_margin          10
+# Hold is repaired to 15 ps. After routing the flow reads about 6 ps less,
+# and sign-off about 5 ps less again, and flat timing reads hold across a
+# tile edge a few picoseconds worse than the tile's timing model.
+set hold_margin          15
 
 # =============================================================================
 # Routing
