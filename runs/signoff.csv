@@ -1,0 +1,15 @@
+name,figure,value
+attn_tile,bench_group_cycles,1247
+attn_tile,bench_last_beat_cycles,1471
+attn_tile,cell_area_um2,2881.23
+attn_tile,core_area_um2,4340.17
+attn_tile,die_area_um2,4483.64
+attn_tile,excepted_endpoints,0
+attn_tile,exceptions,2
+attn_tile,hold_slack_ns,0.009163
+attn_tile,period_ns,1.176
+attn_tile,power_mw,6.56951
+attn_tile,setup_slack_ns,0.04702
+attn_tile,synth_cells,18211
+attn_tile,timed_endpoints,10372
+attn_tile,wire_length_um,103497
