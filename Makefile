@@ -138,6 +138,12 @@ top-scan-swap:     $(call top_stage,3_scan_swap)
 top-global-place:  $(call top_stage,4_global_place)
 top-scan-stitch:   $(call top_stage,5_scan_stitch)
 top-place:         $(call top_stage,6_place)
+top-cts:           $(call top_stage,7_cts)
+top-route:         $(call top_stage,8_route)
+top-finish:        $(call top_stage,9_finish)
+top-gds:           $(BUILD)/attn_array/final/attn_array.gds
+
+top: tile top-gds
 
 # =============================================================================
 # Tile views for the top
@@ -186,11 +192,19 @@ doc-images: $(IMAGES)
 # Sign-off
 # =============================================================================
 
-.PHONY: signoff-tile
+.PHONY: signoff signoff-tile signoff-top top top-cts top-route top-finish top-gds
 
 # Every check of the tile, on its synthesized netlist, final DEF and GDS
 signoff-tile: tile
 	signoff run signoff/attn_tile.toml -j $(THREADS) --out $(BUILD)/signoff/attn_tile
+
+# Every check of the top, once the tile has run whole on the same GDS and RTL
+signoff-top: top signoff-tile
+	signoff run signoff/attn_array.toml -j $(THREADS) --out $(BUILD)/signoff/attn_array
+
+# Every level from its sources, then the project's own checks
+signoff: signoff-tile signoff-top
+	$(MAKE) -k own-checks
 
 # =============================================================================
 # Own checks
