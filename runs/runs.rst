@@ -35,6 +35,9 @@ A7     attn_array placement        +75.0     0        -11.4    0         n/a   6
 T4     attn_tile  GDS              +14.9     0        +7.6     0         0     n/a          tile_first_route.rst
 T5     attn_tile  GDS              +48.1     0        +10.9    0         0     2,852.5      tile_first_route.rst
 T6     attn_tile  GDS              +47.0     0        +9.2     0         0     2,881.2      tile_first_route.rst
+A8     attn_array clock tree       -47.8     -497.9   -199.1   n/a       n/a   n/a          top_first_route.rst
+A9     attn_array detailed route   +11.5     0        +10.0    228       62    n/a          top_first_route.rst
+A10    attn_array GDS              +33.2     0        +4.0     0         0     7,529.7      top_first_route.rst
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 
 The hold figures are the unpadded port paths of an ideal clock and are not
@@ -45,6 +48,12 @@ layout with the clock tree, as sign-off reads them for T5 and T6 and as the
 flow reads them for T4. DRC counts the violations left by the router and
 those of the kit's deck in the GDS. The deck ran on T5 and T6 only, and the
 cell area of T4 was not recorded.
+
+The top's runs from A8 on carry its clock tree. A8 and A9 give the slacks
+after the tree on placement wires, and A10 those of the extracted layout as
+the flow reads them. A9 was stopped in detailed routing with 62 violations
+left, and the DRC count of A10 is the router's alone, since the kit's deck
+has not yet run on the top.
 
 2 Netlists
 ==========
