@@ -48,8 +48,8 @@ following table. Bench runs are named by their ``+test`` argument.
        feeds the row adder, and the outputs are driven from the input
        registers (section 3.2).
      - review, with one nonzero key row and value row checked in each PE of
-       both tile rows and both sides. Flat timing of the hop paths. Not run
-       yet.
+       both tile rows and both sides: passes. Flat timing of the hop paths
+       on the routed array (runs T6 and A10): passes, +31.1 ps at SS.
    * - R2
      - The north strip registers, clocked from the bare trunk, arrive about
        50 ps after the tap while the tile flops arrive about 250 ps after it.
@@ -60,8 +60,9 @@ following table. Bench runs are named by their ``+test`` argument.
      - The strip registers get local trees balanced to the tile insertion
        below the same tap, as the spine and the SRAMs do (section 9).
      - Insertion and skew script at both corners, the clocks check of
-       sign-off, and hold of the entry-to-tile paths in flat timing. Not run
-       yet.
+       sign-off, and hold of the entry-to-tile paths in flat timing. The
+       own checks pass on runs T6 and A10 (skew 19.1 ps at SS, flat hold
+       +6.0 ps at FF); the top's clocks check is not run yet.
    * - R3
      - Taps at about 58, 135, 212 and 289 um along a repeated linear trunk
        (0.32 to 0.42 ps/um at the slow corner) spread the tile clock pins by
@@ -71,8 +72,8 @@ following table. Bench runs are named by their ``+test`` argument.
      - Each trunk is a balanced tree with the near tiles padded to the far
        ones. Skew is split into 20 ps at the taps, 40 ps in the tile, 30 ps in
        the local trees and 10 ps of margin (section 9).
-     - Insertion and skew script, flat from the clk pin, at both corners. Not
-       run yet.
+     - Insertion and skew script, flat from the clk pin, at both corners:
+       passes on runs T6 and A10, 393.3 ps and 19.1 ps at SS.
    * - R4
      - Sixteen tiles of about 3,090 um2 of cells, the cells of the spine and
        both SRAMs take about 52,900 um2, while the tiles, spine, strip and
@@ -83,7 +84,8 @@ following table. Bench runs are named by their ``+test`` argument.
        top-level placement area (the core less the tile footprints, the SRAMs
        with halos and the channels), which sizes the spine at about 38 um. The flat figure is
        reported as derived only (section 7.3).
-     - Utilization script on the placed tile and top, in CI. Not run yet.
+     - Utilization script on the placed tile and top, in CI: passes, 57.4%
+       and 53.9% (runs T3 and A7).
    * - R5
      - Beat 7 of slot 3 is accepted in cycle t - 1 and seq_start for slot 3
        in cycle t. The fill read wins over the pending writes and takes the
@@ -94,7 +96,8 @@ following table. Bench runs are named by their ``+test`` argument.
        accepted in or before the cycle of the accepted start belongs to that
        group (section 3.5, and the Attention Array Interface, section 3).
      - review, with the last beat of a slot loaded in the cycle before
-       seq_start of that slot and checked bit-exact. Not run yet.
+       seq_start of that slot, and in the same cycle, checked bit-exact:
+       passes.
    * - R6
      - rst_n held for its minimum length at key 500 or in mid-drain leaves the
        drain unfinished, and the PE clock gates, whose enables reset to idle,
@@ -107,7 +110,8 @@ following table. Bench runs are named by their ``+test`` argument.
        key sets m and l afresh, and rst_n forces each clock gate open
        (sections 2.4, 2.6 and 5).
      - reset_core, with rst_n alone at key 500 and in mid-drain followed by a
-       full group checked bit-exact. Four-state simulation. Not run yet.
+       full group checked bit-exact: passes. Four-state simulation on the RTL
+       and the routed netlist: passes.
    * - R7
      - With m rounded down, any s - m of at least 0.9542 rounds p to 2.0.
        32,768 keys of equal score then give l = 2^16, which wraps a 25-bit
@@ -116,7 +120,7 @@ following table. Bench runs are named by their ``+test`` argument.
      - p may reach 2.0, and l has 26 bits with 17 integer bits (sections 2.2,
        2.5 and 2.6).
      - long, with 32,768 equal scores whose fraction is at least 0.9542,
-       checked bit-exact. Not run yet.
+       checked bit-exact: passes, l = 2^25.
    * - R8
      - The p FIFO holds 24 entries of 56 bits, which is 1,344 scan flip-flops
        and a read select, about 2,700 cells that no unit counted.
@@ -124,7 +128,9 @@ following table. Bench runs are named by their ``+test`` argument.
      - attn_pfifo is planned at 2,700 cells, the top at about 19,700 of its
        own and the spine at about 38 um (sections 6 and 7).
      - Cell count by module from the first synthesis, and the size check of
-       sign-off. Not run yet.
+       sign-off. The first synthesis gave 4,824 cells for the FIFO
+       (section 6.1); the size check passes at the tile and is not run yet at
+       the top.
    * - R9
      - Starting the drain at the last key leaves the last p.v products
        unadded in the outer south PEs, since they trail by the FIFO lag, the
@@ -133,7 +139,7 @@ following table. Bench runs are named by their ``+test`` argument.
      - The drain starts once the last value row has been accumulated in the
        outermost south PE (section 3.6).
      - review, with the value stream stalled for several cycles at the end
-       of a group and checked bit-exact. Not run yet.
+       of a group and checked bit-exact: passes.
    * - R10
      - Five smaller hazards. A group whose scores all lie below -10 must
        still set m at its first key, or l is zero. A crossing data register
@@ -147,8 +153,8 @@ following table. Bench runs are named by their ``+test`` argument.
        bumps of each rail are 50 um apart (section 10).
      - corners, with each score below -20. reset_both, with both resets in
        each cycle of a crossing transfer. Scan shift simulation with the
-       query slots unchanged. Insertion and skew script. The ir check of the
-       top. Not run yet.
+       query slots unchanged. Insertion and skew script. All pass; the ir
+       check of the top is not run yet.
    * - S1
      - The drop run of the top had no stated current for the sixteen tiles.
        A tile enters the top as an extracted timing view, which carries no
@@ -158,7 +164,9 @@ following table. Bench runs are named by their ``+test`` argument.
      - The drop run of the top takes the power of each tile from the
        workload at its M6 supply pins, and fails if any tile has none
        (section 10).
-     - The ir check of the top, once the flow reaches it. Not run yet.
+     - The ir check of the top. Sign-off applies to each copy of a hardened
+       block the power of that block's own run; the top's first whole run
+       had not finished, so this is not run yet.
    * - S2
      - The element order of query words and output beats was open, and the
        mirrored halves make the natural readings conflict. A loader that puts
@@ -170,4 +178,4 @@ following table. Bench runs are named by their ``+test`` argument.
        from byte lane to element, and the drain results are paired into words
        in natural element order before they enter the output buffer
        (section 4).
-     - review and workload. Not run yet.
+     - review and workload, checked bit-exact: pass.
