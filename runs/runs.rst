@@ -38,6 +38,7 @@ T6     attn_tile  GDS              +47.0     0        +9.2     0         0     2
 A8     attn_array clock tree       -47.8     -497.9   -199.1   n/a       n/a   n/a          top_first_route.rst
 A9     attn_array detailed route   +11.5     0        +10.0    228       62    n/a          top_first_route.rst
 A10    attn_array GDS              +33.2     0        +4.0     0         0     7,529.7      top_first_route.rst
+A11    attn_array GDS              +32.0     0        +7.8     0         0     7,748.7      top_first_route.rst
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 
 The hold figures are the unpadded port paths of an ideal clock and are not
@@ -50,10 +51,10 @@ those of the kit's deck in the GDS. The deck ran on T5 and T6 only, and the
 cell area of T4 was not recorded.
 
 The top's runs from A8 on carry its clock tree. A8 and A9 give the slacks
-after the tree on placement wires, and A10 those of the extracted layout as
-the flow reads them. A9 was stopped in detailed routing with 62 violations
-left, and the DRC count of A10 is the router's alone, since the kit's deck
-has not yet run on the top.
+after the tree on placement wires, and A10 and A11 those of the extracted
+layout as the flow reads them. A9 was stopped in detailed routing with 62
+violations left. The DRC count of A10 is the router's alone, and on A11 the
+kit's deck also found no marker outside the rules that stock blocks break.
 
 2 Netlists
 ==========
