@@ -125,3 +125,23 @@ eqcheck-attn_tile eqcheck-attn_array:
 	    tools/eqcheck.yaml > $$work/job.yaml; \
 	status=0; cd $$work && eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
 	tail -5 eqcheck.out; exit $$status
+
+# -----------------------------------------------------------------------------
+# Tools that the project needs on the machine, and CI's shorthands
+# -----------------------------------------------------------------------------
+PROJECT_TOOLS = signoff gatesyn laypnr eqcheck poppy verilator openroad make python3 tclsh
+
+.PHONY: tools-present equivalence-placed-tile
+
+tools-present:
+	@missing=0; for tool in $(PROJECT_TOOLS); do \
+	  if command -v $$tool > /dev/null; then echo "found $$tool at $$(command -v $$tool)"; \
+	  else echo "missing $$tool"; missing=1; fi; \
+	done; \
+	if [ -z "$(FLOW_HOME)" ] || [ ! -d "$(FLOW_HOME)/platforms/asap7" ]; then \
+	  echo "missing the ASAP7 platform under FLOW_HOME"; missing=1; fi; \
+	exit $$missing
+
+# The placed tile's netlist against the RTL
+equivalence-placed-tile:
+	$(MAKE) eqcheck-attn_tile EQCHECK_NETLIST=$(BUILD)/attn_tile/6_place.v
