@@ -99,8 +99,11 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS  = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-MACRO_LEFS_attn_array = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/attn_tile/views/attn_tile.lef
-GDS_MACROS_attn_array = $(BUILD)/attn_tile/final/attn_tile.gds
+# The merge resolves a relative LEF path from the DEF's folder, where the
+# tile's abstract is not found: the tile then stays empty and the west tiles
+# shift. Macro views are therefore passed with absolute paths.
+MACRO_LEFS_attn_array = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(abspath $(BUILD))/attn_tile/views/attn_tile.lef
+GDS_MACROS_attn_array = $(abspath $(BUILD))/attn_tile/final/attn_tile.gds
 GDS_EMPTY_attn_array  = fakeram_256x64
 
 # The top reads the tile through its abstract and timing views.
@@ -194,13 +197,17 @@ doc-images: $(IMAGES)
 
 .PHONY: signoff signoff-tile signoff-top top top-cts top-route top-finish top-gds
 
+# Extra sign-off options, such as --record to write the runs' figures into
+# runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 # Every check of the tile, on its synthesized netlist, final DEF and GDS
 signoff-tile: tile
-	signoff run signoff/attn_tile.toml -j $(THREADS) --out $(BUILD)/signoff/attn_tile
+	signoff run signoff/attn_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/attn_tile
 
 # Every check of the top, once the tile has run whole on the same GDS and RTL
 signoff-top: top signoff-tile
-	signoff run signoff/attn_array.toml -j $(THREADS) --out $(BUILD)/signoff/attn_array
+	signoff run signoff/attn_array.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/attn_array
 
 # Every level from its sources, then the project's own checks
 signoff: signoff-tile signoff-top

@@ -64,12 +64,19 @@ set seq_out [get_ports {seq_ready seq_done}]
 set_output_delay {*}$core -max 590 $seq_out
 set_output_delay {*}$core -min 0   $seq_out
 
-# Reset and scan
-set test_in [get_ports {rst_n scan_en scan_in*}]
+# Reset and scan. Chain 36 holds the ring slice's flops and shifts on
+# ring_clk, so its two ports are timed there with the ring's ports.
+set test_in_names  {rst_n scan_en}
+set test_out_names {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend test_in_names  "scan_in\[$chain\]"
+  lappend test_out_names "scan_out\[$chain\]"
+}
+set test_in  [get_ports $test_in_names]
+set test_out [get_ports $test_out_names]
+
 set_input_delay  {*}$core -max 590 $test_in
 set_input_delay  {*}$core -min 0   $test_in
-
-set test_out [get_ports scan_out*]
 set_output_delay {*}$core -max 590 $test_out
 set_output_delay {*}$core -min 0   $test_out
 
@@ -78,11 +85,11 @@ set_output_delay {*}$core -min 0   $test_out
 # -----------------------------------------------------------------------------
 set ring [at_mean_arrival ring_clk]
 
-set ring_in [get_ports {ring_rst_n ring_id* ring_in_*}]
+set ring_in [get_ports {ring_rst_n ring_id* ring_in_* scan_in[36]}]
 set_input_delay  {*}$ring -max 4500 $ring_in
 set_input_delay  {*}$ring -min 0    $ring_in
 
-set ring_out [get_ports ring_out_*]
+set ring_out [get_ports {ring_out_* scan_out[36]}]
 set_output_delay {*}$ring -max 4500 $ring_out
 set_output_delay {*}$ring -min 0    $ring_out
 

@@ -44,26 +44,11 @@ signoff_step() {
   grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log.out"
 }
 
-# Tools that the project needs on the machine
-tools_present() {
-  local missing=0
-  for tool in signoff gatesyn laypnr eqcheck poppy verilator openroad make python3 tclsh; do
-    if command -v "$tool" > /dev/null; then
-      echo "found $tool at $(command -v "$tool")"
-    else
-      echo "missing $tool"
-      missing=1
-    fi
-  done
-  [ -n "${FLOW_HOME:-}" ] && [ -d "$FLOW_HOME/platforms/asap7" ] || { echo "missing the ASAP7 platform under FLOW_HOME"; missing=1; }
-  return $missing
-}
-
 # =============================================================================
 # Function
 # =============================================================================
 
-step tools tools_present
+step tools make tools-present BUILD="$BUILD"
 
 step signoff-function-attn_array signoff_step "$LOGS/signoff-function-attn_array" \
   signoff/attn_array.toml --only lock,design,bench,coverage,mutants --out "$BUILD/ci/signoff/attn_array"
@@ -83,7 +68,7 @@ step placement make place BUILD="$BUILD" THREADS="$THREADS"
 
 step constraints-match tools/sdc_matches.sh "$BUILD/attn_tile/logs/4_global_place.log" "$BUILD/attn_array/logs/4_global_place.log"
 
-step equivalence-attn_tile make eqcheck-attn_tile BUILD="$BUILD" THREADS="$THREADS" EQCHECK_NETLIST="$BUILD/attn_tile/6_place.v"
+step equivalence-attn_tile make equivalence-placed-tile BUILD="$BUILD" THREADS="$THREADS"
 
 step floorplan-checks make checks BUILD="$BUILD" THREADS="$THREADS"
 

@@ -171,6 +171,15 @@ set hold_margin          15
 # Detailed routing starts only within about 2% of the period at global
 # route. ASAP7 has no antenna rules, so no diode is named.
 set route_adjustments    {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# repair_design on global-route wires did not come back at the top, so slew,
+# capacitance and fanout are repaired on placement wires before the global
+# route (runs A10 and A11).
+set repair_design_on_placement 1
+
+# Shift-mode hold is repaired as well: the first whole sign-off (A11) found
+# scan_in[36] to the ring chain's first flop 10.5 ps short in shift mode.
+set hold_repair_scan_free      1
 set route_wns_floor      -25
 set route_seed           0
 set antenna_diode        {}

@@ -13,11 +13,22 @@ read_constraints
 # Global route
 # =============================================================================
 
+# Where repair_design on global-route wires does not come back (the top),
+# slew, capacitance and fanout are repaired on placement wires before the
+# global route, and only timing is repaired after it.
+set repair_before_route [expr {[info exists repair_design_on_placement] && $repair_design_on_placement}]
+if {$repair_before_route} {
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+}
+
 foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
 # Without -allow_congestion the router stops on any overflow left.
+file delete $reports/8_route_congestion.rpt
 global_route -congestion_report_file $reports/8_route_congestion.rpt
 estimate_parasitics -global_routing
 
@@ -26,9 +37,21 @@ estimate_parasitics -global_routing
 # =============================================================================
 
 global_route -start_incremental
-repair_design
+if {!$repair_before_route} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# The functional constraints hold scan enable low, which hides the scan
+# paths' hold. Where a level asks for it, hold is repaired again with scan
+# enable free, so that the shift paths, such as a chain's input port to its
+# first flop, get their buffers too.
+if {[info exists hold_repair_scan_free] && $hold_repair_scan_free} {
+  unset_case_analysis [get_ports $scan_enable_port]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports $scan_enable_port]
+}
 detailed_placement
 global_route -end_incremental
 check_placement
