@@ -30,8 +30,10 @@ TILE_LOOPS ?= *accumulator_q*
 TOP_LOOPS  ?= *running_max* *running_sum*
 LOOP_PS    ?= 706
 
-# The top reads the tile's slow view once the tile has one, else a black box.
-TILE_VIEW ?= $(wildcard $(BUILD)/attn_tile/views/attn_tile_slow.lib)
+# The top reads the tile's slow view, which is built first, so that a clean
+# build and an incremental one synthesize the same top. TILE_VIEW= on the
+# command line gives a top with the tile as a black box.
+TILE_VIEW ?= $(BUILD)/attn_tile/views/attn_tile_slow.lib
 
 # -----------------------------------------------------------------------------
 # Synthesis
