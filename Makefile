@@ -82,12 +82,16 @@ $(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(STAGES))):
 	$$($(1)_RUN) flow/scripts/$$(basename $$(@F)).tcl > $(BUILD)/$(1)/logs/$$(basename $$(@F)).log 2>&1 || \
 	  (tail -20 $(BUILD)/$(1)/logs/$$(basename $$(@F)).log; exit 1)
 
-# The final DEF of the finish stage, merged with the layouts of its cells
+# The final DEF of the finish stage, merged with the layouts of its cells.
+# The merge resolves a relative LEF path from the DEF's folder, where the
+# tile's abstract is not found: the tile then stays empty and the west tiles
+# shift. Every view is therefore passed with an absolute path.
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/9_finish.odb $(call sum,$(1),flow/scripts/gds_merge.py) \
   $(GDS_MACROS_$(1))
 	$(PYTHON) flow/scripts/gds_merge.py --def $(BUILD)/$(1)/final/$(1).def --top $(1) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $$(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS_$(1))) $$(addprefix --gds ,$(CELL_GDS) $(GDS_MACROS_$(1))) \
+	  $$(addprefix --lef ,$$(abspath $(CELL_LEFS) $(MACRO_LEFS_$(1)))) \
+	  $$(addprefix --gds ,$$(abspath $(CELL_GDS) $(GDS_MACROS_$(1)))) \
 	  $(if $(GDS_EMPTY_$(1)),--allow-empty '$(GDS_EMPTY_$(1))') \
 	  --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1)
 endef
@@ -99,11 +103,8 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS  = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# The merge resolves a relative LEF path from the DEF's folder, where the
-# tile's abstract is not found: the tile then stays empty and the west tiles
-# shift. Macro views are therefore passed with absolute paths.
-MACRO_LEFS_attn_array = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(abspath $(BUILD))/attn_tile/views/attn_tile.lef
-GDS_MACROS_attn_array = $(abspath $(BUILD))/attn_tile/final/attn_tile.gds
+MACRO_LEFS_attn_array = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BUILD)/attn_tile/views/attn_tile.lef
+GDS_MACROS_attn_array = $(BUILD)/attn_tile/final/attn_tile.gds
 GDS_EMPTY_attn_array  = fakeram_256x64
 
 # The top reads the tile through its abstract and timing views.
