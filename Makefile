@@ -196,7 +196,7 @@ doc-images: $(IMAGES)
 # Sign-off
 # =============================================================================
 
-.PHONY: signoff signoff-tile signoff-top top top-cts top-route top-finish top-gds
+.PHONY: signoff signoff-tile signoff-top tile-run-current top top-cts top-route top-finish top-gds
 
 # Extra sign-off options, such as --record to write the runs' figures into
 # runs/signoff.csv
@@ -206,8 +206,16 @@ SIGNOFF_FLAGS ?=
 signoff-tile: tile
 	signoff run signoff/attn_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/attn_tile
 
+# The top's power and IR drop give each tile the power of the tile's own run,
+# but only while that run read the tile's present GDS; else they fall back to
+# Liberty power with a note alone. This own check stops the top's run first.
+tile-run-current:
+	$(PYTHON) scripts/check_tile_run.py --report $(BUILD)/signoff/attn_tile/report.json \
+	  --gds $(BUILD)/attn_tile/final/attn_tile.gds --key build/attn_tile/final/attn_tile.gds
+
 # Every check of the top, once the tile has run whole on the same GDS and RTL
 signoff-top: top signoff-tile
+	$(MAKE) tile-run-current
 	signoff run signoff/attn_array.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/attn_array
 
 # Every level from its sources, then the project's own checks
