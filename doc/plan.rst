@@ -544,6 +544,38 @@ Outer (east)   score_in, bcast_out                             M4
 Supply         VDD, VSS                                        M6
 ============== =============================================== =========
 
+7.6 Measured outline
+--------------------
+
+Sections 7.1 to 7.3 derive the outline from the planning estimates. The
+layout took its outline from the synthesized netlists instead, as the
+following table gives for the runs that were signed off (tile T6, top A12).
+The measured spine is twice the planned one, because the top's own logic came
+out at about 1.7 times the planned cells (section 6.1), and the tile is
+smaller, because its cells came out at 0.70 of the plan.
+
+=========================== ================== ======================================
+Figure                      Planned            Measured
+=========================== ================== ======================================
+Tile die                    about 73 x 73 um   66.96 x 66.96 um
+Tile core                   73 x 73 um         65.88 x 65.88 um, margin 0.54 um
+Tile starting utilization   58%                57.4% (18,211 cells, 2,491.3 um2)
+Top die                     660 x 162 um       644.22 x 151.74 um
+Top core                    646 x 160 um       642.06 x 149.58 um, margin 1.08 um
+Spine                       38 um              78.30 um
+Channels between tiles      4 um               4.32 um, all twelve
+North strip, mid channel    6 um, 8 um         7.56 um, 8.10 um
+Top starting utilization    54%                53.6% (33,573 cells, 5,388.7 um2)
+Top placed utilization      not planned        66.6%
+Top final cell area         not planned        7,744.9 um2 (51,303 cells, 77.1%)
+=========================== ================== ======================================
+
+The starting utilizations are those of the floorplan checks, the placed one
+that of the top's floorplan check on the placed layout, and the final cell
+area counts the top's own cells after routing, taps and fill excluded, over
+the same placement area of 10,048.2 um2. The tile's figures are those of run
+T6 (runs/tile_outline.rst).
+
 8 Tile Port Budgets
 ===================
 
