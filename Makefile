@@ -173,7 +173,7 @@ $(TILE_VIEWS): $(call tile_stage,9_finish) $(call sum,attn_tile,flow/scripts/vie
 
 # The place-and-route tool draws none, so the pictures come from the DEF.
 IMAGES = $(BUILD)/attn_tile/images/6_place.png $(BUILD)/attn_array/images/6_place.png \
-         $(BUILD)/attn_tile/images/8_route.png
+         $(BUILD)/attn_tile/images/8_route.png $(BUILD)/attn_array/images/8_route.png
 
 images: $(IMAGES)
 
@@ -191,6 +191,7 @@ doc-images: $(IMAGES)
 	cp $(BUILD)/attn_tile/images/6_place.png doc/img/attn_tile_place.png
 	cp $(BUILD)/attn_array/images/6_place.png doc/img/attn_array_place.png
 	cp $(BUILD)/attn_tile/images/8_route.png doc/img/attn_tile_route.png
+	cp $(BUILD)/attn_array/images/8_route.png doc/img/attn_array_route.png
 
 # =============================================================================
 # Sign-off
