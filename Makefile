@@ -168,6 +168,47 @@ $(TILE_VIEWS): $(call tile_stage,9_finish) $(call sum,attn_tile,flow/scripts/vie
 	  (tail -20 $(BUILD)/attn_tile/logs/views_$(VIEW).log; exit 1)
 
 # =============================================================================
+# Hand-off views of the top
+# =============================================================================
+
+# The top's abstract and timing views for chip integration, one session a
+# corner as for the tile.
+TOP_VIEWS = $(BUILD)/attn_array/views/attn_array.lef \
+            $(BUILD)/attn_array/views/attn_array_slow.lib \
+            $(BUILD)/attn_array/views/attn_array_typical.lib \
+            $(BUILD)/attn_array/views/attn_array_fast.lib
+
+.PHONY: top-views handoff
+
+top-views: $(TOP_VIEWS)
+
+$(BUILD)/attn_array/views/attn_array.lef:         VIEW = lef
+$(BUILD)/attn_array/views/attn_array_slow.lib:    VIEW = slow
+$(BUILD)/attn_array/views/attn_array_typical.lib: VIEW = typical
+$(BUILD)/attn_array/views/attn_array_fast.lib:    VIEW = fast
+
+$(TOP_VIEWS): $(call top_stage,9_finish) $(call sum,attn_array,flow/scripts/views.tcl)
+	@mkdir -p $(@D) $(BUILD)/attn_array/logs
+	VIEW=$(VIEW) $(attn_array_RUN) flow/scripts/views.tcl > $(BUILD)/attn_array/logs/views_$(VIEW).log 2>&1 || \
+	  (tail -20 $(BUILD)/attn_array/logs/views_$(VIEW).log; exit 1)
+
+# Everything that chip integration takes, in one folder with a list of
+# checksums: the top's GDS (the tile inside), abstract, timing views at the
+# three corners, routed netlist, parasitics and the constraints of each mode,
+# and the tile's views for a flat look inside.
+HANDOFF = $(BUILD)/handoff
+
+handoff: top-gds $(TOP_VIEWS) $(TILE_VIEWS)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/attn_array $(HANDOFF)/attn_tile
+	cp $(BUILD)/attn_array/final/attn_array.gds $(BUILD)/attn_array/final/attn_array.v \
+	  $(BUILD)/attn_array/final/attn_array.spef $(TOP_VIEWS) \
+	  constraints/attn_array.func.sdc constraints/attn_array.shift.sdc $(HANDOFF)/attn_array/
+	cp $(BUILD)/attn_tile/final/attn_tile.gds $(BUILD)/attn_tile/final/attn_tile.v \
+	  $(BUILD)/attn_tile/final/attn_tile.spef $(TILE_VIEWS) \
+	  constraints/attn_tile.func.sdc constraints/attn_tile.shift.sdc $(HANDOFF)/attn_tile/
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+
+# =============================================================================
 # Pictures
 # =============================================================================
 
