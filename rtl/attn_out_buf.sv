@@ -6,6 +6,7 @@ module attn_out_buf (
   input  logic           clk,
   input  logic           rst,
   input  logic           scan_en,
+  input  logic           rst_n_pin,
 
   output logic           drain_ready,
   output logic           group_written,
@@ -132,6 +133,7 @@ module attn_out_buf (
   attn_sram u_sram (
     .clk        (clk),
     .scan_en    (scan_en),
+    .rst_n_pin  (rst_n_pin),
     .enable     (word_valid | read_issue),
     .write      (word_valid),
     .address    (sram_address),

@@ -6,6 +6,7 @@ module attn_query_buf (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         rst_n_pin,
   input  logic         port_enable,
 
   input  logic         query_valid,
@@ -144,6 +145,7 @@ module attn_query_buf (
   attn_sram u_sram (
     .clk        (clk),
     .scan_en    (scan_en),
+    .rst_n_pin  (rst_n_pin),
     .enable     (sram_enable),
     .write      (writing),
     .address    (sram_address),

@@ -5,6 +5,7 @@
 module attn_sram (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        rst_n_pin,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -12,10 +13,14 @@ module attn_sram (
   output logic [63:0] read_data
 );
 
-  // The macro is disabled during scan shift, so shifting never writes it
+  // The macro is disabled during scan shift, so shifting never writes it.
+  // It is also disabled while the rst_n pin is low: after a shift every
+  // register holds shifted data, and the internal reset passes two registers
+  // of its own, so the registers behind the enable take it only at the third
+  // edge after the pin falls. The pin itself is clean from the first edge.
   logic chip_enable;
 
-  assign chip_enable = enable & ~scan_en;
+  assign chip_enable = enable & ~scan_en & rst_n_pin;
 
   fakeram_256x64 u_ram (
     .clk     (clk),
