@@ -324,7 +324,12 @@ for a 1,024-key group of its workload run.
 Both SRAMs are the kit's fakeram_256x64 (single port, 64-bit word) behind
 ``attn_sram``. Its Liberty view is typical only, so every SRAM timing figure
 is an estimate. ``ce_in`` is held low while ``scan_en`` is high, so a scan
-shift writes nothing.
+shift writes nothing, and while the ``rst_n`` pin is low, so that the shifted
+contents of the registers cannot write a slot in the edges before the
+internal reset reaches them (a reset from the cycle in which ``scan_en``
+falls keeps every query slot). The first whole sign-off of the routed top
+(run A12) showed that write in gate-level simulation, where the chains
+scramble every register.
 
 ========= =================== ======================================== ===================================
 SRAM      Place               Contents                                 Conflict rule
@@ -549,7 +554,7 @@ Supply         VDD, VSS                                        M6
 
 Sections 7.1 to 7.3 derive the outline from the planning estimates. The
 layout took its outline from the synthesized netlists instead, as the
-following table gives for the runs that were signed off (tile T6, top A12).
+following table gives for the runs that were signed off (tile T6, top A13).
 The measured spine is twice the planned one, because the top's own logic came
 out at about 1.7 times the planned cells (section 6.1), and the tile is
 smaller, because its cells came out at 0.70 of the plan.
@@ -565,9 +570,9 @@ Top core                    646 x 160 um       642.06 x 149.58 um, margin 1.08 u
 Spine                       38 um              78.30 um
 Channels between tiles      4 um               4.32 um, all twelve
 North strip, mid channel    6 um, 8 um         7.56 um, 8.10 um
-Top starting utilization    54%                53.6% (33,573 cells, 5,388.7 um2)
-Top placed utilization      not planned        66.6%
-Top final cell area         not planned        7,744.9 um2 (51,303 cells, 77.1%)
+Top starting utilization    54%                53.6% (33,508 cells, 5,390.7 um2)
+Top placed utilization      not planned        66.7%
+Top final cell area         not planned        7,779.0 um2 (51,555 cells, 77.4%)
 =========================== ================== ======================================
 
 The starting utilizations are those of the floorplan checks, the placed one

@@ -39,6 +39,8 @@ A8     attn_array clock tree       -47.8     -497.9   -199.1   n/a       n/a   n
 A9     attn_array detailed route   +11.5     0        +10.0    228       62    n/a          top_first_route.rst
 A10    attn_array GDS              +33.2     0        +4.0     0         0     7,529.7      top_first_route.rst
 A11    attn_array GDS              +32.0     0        +7.8     0         0     7,748.7      top_first_route.rst
+A12    attn_array GDS              +43.7     0        +13.1    0         0     7,744.9      top_signoff.rst
+A13    attn_array GDS              +25.8     0        +12.1    0         0     7,779.0      top_signoff.rst
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 
 The hold figures are the unpadded port paths of an ideal clock and are not
@@ -55,6 +57,15 @@ after the tree on placement wires, and A10 and A11 those of the extracted
 layout as the flow reads them. A9 was stopped in detailed routing with 62
 violations left. The DRC count of A10 is the router's alone, and on A11 the
 kit's deck also found no marker outside the rules that stock blocks break.
+
+A12 is the first top that the committed flow rebuilds from a clean checkout:
+its routing stage repairs slew and capacitance on placement wires before the
+global route and repairs hold a second time with scan enable free, and the
+top is synthesized against the tile's slow view (33,573 cells). The same
+layout came out of the working build at six threads and of a clean checkout
+at four (equal final DEF). Its DRC count is the router's and the deck's.
+A13 is A12 with both SRAMs disabled while the rst_n pin is low (33,508 cells
+from synthesis), the change that A12's gate-level simulation called for.
 
 2 Netlists
 ==========
