@@ -49,7 +49,7 @@ following table. Bench runs are named by their ``+test`` argument.
        registers (section 3.2).
      - review, with one nonzero key row and value row checked in each PE of
        both tile rows and both sides: passes. Flat timing of the hop paths
-       on the routed array (runs T6 and A10): passes, +31.1 ps at SS.
+       on the routed array (runs T6 and A13): passes, +26.7 ps at SS.
    * - R2
      - The north strip registers, clocked from the bare trunk, arrive about
        50 ps after the tap while the tile flops arrive about 250 ps after it.
@@ -61,8 +61,9 @@ following table. Bench runs are named by their ``+test`` argument.
        below the same tap, as the spine and the SRAMs do (section 9).
      - Insertion and skew script at both corners, the clocks check of
        sign-off, and hold of the entry-to-tile paths in flat timing. The
-       own checks pass on runs T6 and A10 (skew 19.1 ps at SS, flat hold
-       +6.0 ps at FF); the top's clocks check is not run yet.
+       own checks pass on runs T6 and A13 (skew 22.7 ps at SS, flat hold
+       +10.4 ps at FF), and the clocks check of the top's whole run on A13
+       passes (port skew 11.3 ps at SS against 58.8 ps).
    * - R3
      - Taps at about 58, 135, 212 and 289 um along a repeated linear trunk
        (0.32 to 0.42 ps/um at the slow corner) spread the tile clock pins by
@@ -73,7 +74,7 @@ following table. Bench runs are named by their ``+test`` argument.
        ones. Skew is split into 20 ps at the taps, 40 ps in the tile, 30 ps in
        the local trees and 10 ps of margin (section 9).
      - Insertion and skew script, flat from the clk pin, at both corners:
-       passes on runs T6 and A10, 393.3 ps and 19.1 ps at SS.
+       passes on runs T6 and A13, 395.4 ps and 22.7 ps at SS.
    * - R4
      - Sixteen tiles of about 3,090 um2 of cells, the cells of the spine and
        both SRAMs take about 52,900 um2, while the tiles, spine, strip and
@@ -85,7 +86,7 @@ following table. Bench runs are named by their ``+test`` argument.
        with halos and the channels), which sizes the spine at about 38 um. The flat figure is
        reported as derived only (section 7.3).
      - Utilization script on the placed tile and top, in CI: passes, 57.4%
-       and 53.9% (runs T3 and A7).
+       and 53.6% (runs T6 and A13).
    * - R5
      - Beat 7 of slot 3 is accepted in cycle t - 1 and seq_start for slot 3
        in cycle t. The fill read wins over the pending writes and takes the
@@ -129,8 +130,8 @@ following table. Bench runs are named by their ``+test`` argument.
        own and the spine at about 38 um (sections 6 and 7).
      - Cell count by module from the first synthesis, and the size check of
        sign-off. The first synthesis gave 4,824 cells for the FIFO
-       (section 6.1); the size check passes at the tile and is not run yet at
-       the top.
+       (section 6.1); the size check passes at the tile and at the top
+       (33,501 counted cells of A13 against 51,000).
    * - R9
      - Starting the drain at the last key leaves the last p.v products
        unadded in the outer south PEs, since they trail by the FIFO lag, the
@@ -149,12 +150,17 @@ following table. Bench runs are named by their ``+test`` argument.
      - minor
      - The first key sets m whatever its score. Crossings are four-phase
        handshakes with held data registers. ce_in is held low while scan_en
-       is high. The tile tree is held to 250 ps at its slowest flop. The
-       bumps of each rail are 50 um apart (section 10).
+       is high, and while the rst_n pin is low, since the routed netlist's
+       chains leave the write register free for up to three edges after a
+       shift (found by gate-level simulation of A12). The tile tree is held
+       to 250 ps at its slowest flop. The bumps of each rail are 50 um apart
+       (section 10).
      - corners, with each score below -20. reset_both, with both resets in
        each cycle of a crossing transfer. Scan shift simulation with the
-       query slots unchanged. Insertion and skew script. All pass; the ir
-       check of the top is not run yet.
+       query slots unchanged, and the review run on the routed netlist in
+       gate-level simulation: fails on A12, passes on A13. Insertion and
+       skew script. The ir check of the top on A13: 1.42% VDD, 1.07% VSS
+       against 1.5%. All pass.
    * - S1
      - The drop run of the top had no stated current for the sixteen tiles.
        A tile enters the top as an extracted timing view, which carries no
@@ -165,8 +171,12 @@ following table. Bench runs are named by their ``+test`` argument.
        workload at its M6 supply pins, and fails if any tile has none
        (section 10).
      - The ir check of the top. Sign-off applies to each copy of a hardened
-       block the power of that block's own run; the top's first whole run
-       had not finished, so this is not run yet.
+       block the power of its own run: on A13 each tile carries 6.57 mW
+       (117.9 mW of the 143.6 mW), and the drop is 1.42% VDD and 1.07% VSS
+       against 1.5%. Sign-off falls back to Liberty power with a note alone
+       if the tile's run read another GDS, so the own check
+       ``make tile-run-current`` fails the build before the top's run in that
+       case; it was seen to fail on a changed GDS and on a missing report.
    * - S2
      - The element order of query words and output beats was open, and the
        mirrored halves make the natural readings conflict. A loader that puts

@@ -49,7 +49,12 @@ one tile row                             accumulate on them adds zero and keeps 
 WRITE state                              while the sequencer waits in WRITE
 ======================================== =========================================================
 
-The answers for 8, 96 and 105 rest on reading the RTL, not on a proof. The
+The whole sign-off run of the top on A13 (runs/top_signoff.rst) passed both
+bars with survivors 9, 94, 96 and 105. Survivor 9 holds the snapshot
+acknowledge at 0 in the copy of CYCLES, which takes the copy on every cycle of
+a request as survivor 8 does, and has the same answer.
+
+The answers for 8, 9, 96 and 105 rest on reading the RTL, not on a proof. The
 mutant check was not run again after the new corners group, so survivor 5 is
 shown killed by a run of that group on a hand-made copy of the mutant only.
 
