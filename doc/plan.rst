@@ -803,6 +803,13 @@ levels, and both levels were routed (runs T6 and A10). A later change to the
 RTL needs a reason from a report, a review or a failing test, which its
 commit names. Coverage joins the checks of every landing from here on.
 
+One change has been made since. The whole sign-off run of the routed top A12
+failed gate-level simulation of the review run after a scan shift, because
+the shifted write register of the query buffer could write a slot before the
+internal reset reached it. Both SRAMs are now disabled while the rst_n pin is
+low as well (section 4). The change touches attn_sram, attn_query_buf,
+attn_out_buf and attn_array; the tile's RTL is unchanged.
+
 13 Known Risks
 ==============
 
