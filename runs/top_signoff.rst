@@ -123,3 +123,26 @@ runs/bench_mutants.rst, not by proof.
 
 The tile was then signed off again on the changed RTL, and the top run again
 whole; section 4 gives the outcome.
+
+4 Sign-off of Both Levels on the Final RTL
+==========================================
+
+``signoff run signoff/attn_tile.toml --record`` on the changed RTL, with the
+tile's layout of T6 unchanged, passed::
+
+    SIGNOFF PASS attn_tile: 26 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults, record
+
+with the figures of T6 (setup +47.0 ps at SS, hold +9.2 ps at FF, 6.57 mW,
+IR 0.19%). The own check ``make tile-run-current`` then passed, and
+``signoff run signoff/attn_array.toml -j 6`` ran the top of A13 whole again,
+with no pending row, and passed every check, the record against the figures
+of section 3 among them::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS attn_array: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
+
+Both levels of the block are therefore signed off: tile T6 and top A13.
