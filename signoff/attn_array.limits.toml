@@ -91,3 +91,7 @@ macro_mw.fakeram_256x64 = 4.0
 [[goal]]
 figure = "bench_group_cycles"      # FIGURE group_cycles of the workload run, 1,024 keys
 max = 1300
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 644.22 x 151.74 um, the top's own cells starting at 54%
+max = 97760

@@ -72,11 +72,3 @@ reason = "data registers load only while request and acknowledge are both low, a
 # -----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
-
-# -----------------------------------------------------------------------------
-# Outline at RTL freeze
-# -----------------------------------------------------------------------------
-# The die of run A10, 644.22 x 151.74 um, with no growth allowed
-[[goal]]
-figure = "die_area_um2"
-max    = 97754

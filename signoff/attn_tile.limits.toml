@@ -22,3 +22,7 @@ top_supply_layer = "M6"
 
 [limits]
 ir_drop_pct = 0.5                  # of the 2% in all, with 1.5% at the top
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 66.96 um square, the tile starting at 58%
+max = 4484
