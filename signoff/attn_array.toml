@@ -42,16 +42,6 @@ stage  = "layout"
 reason = "flops are swapped for scan flops and stitched by location after the first global placement"
 
 # -----------------------------------------------------------------------------
-# Registers that the register-by-register check cannot follow
-# -----------------------------------------------------------------------------
-# The first whole run (A11) found the next states of these 112 registers apart
-# from the RTL's, with no counterexample from its proof, while the final
-# netlist is proved equal to the synthesized one register by register.
-[[retimed]]
-registers = ["u_seq.bcast_launch", "u_seq.south_stage"]
-reason    = "each of these bits takes a field of the p FIFO's head word, whose select synthesis recodes; from start states that reset never reaches the check finds them apart, while the equivalence rule of the top in tools/ proves the synthesized top equal to the RTL and equiv proves the final netlist equal to the synthesized one"
-
-# -----------------------------------------------------------------------------
 # Crossings between clk and ring_clk
 # -----------------------------------------------------------------------------
 # The snapshot of STATUS, GROUPS and CYCLES runs from clk to ring_clk, and
