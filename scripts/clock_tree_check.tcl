@@ -55,11 +55,13 @@ if {![dict size $groups]} {
 # =============================================================================
 
 puts ""
+puts "figure corner=$code parasitics=[expr {$routed ? {extracted} : {none}}] source=[expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : {unknown}}]"
 puts "Clock insertion and skew at $code, [expr {$routed ? {routed, with parasitics} : {placed, no parasitics}}]"
 puts ""
 puts [format "%-9s  %-8s  %6s  %12s  %12s  %12s" clock group sinks "mid min (ps)" "mid max (ps)" "late max (ps)"]
 
 set summary [dict create]
+set totals  [dict create]
 foreach key [lsort -dictionary [dict keys $groups]] {
   lassign [split $key ,] clock group
   set sinks [dict get $groups $key]
@@ -72,7 +74,16 @@ foreach key [lsort -dictionary [dict keys $groups]] {
     lassign $sink late mid name
     if {![dict exists $summary $clock]} {
       dict set summary $clock [list $late $name $mid $name $mid $name]
+      dict set totals $clock [list 0 0.0 0 0.0]
     }
+    lassign [dict get $totals $clock] count sum flops flop_sum
+    incr count
+    set sum [expr {$sum + $mid}]
+    if {$group ne "sram"} {
+      incr flops
+      set flop_sum [expr {$flop_sum + $mid}]
+    }
+    dict set totals $clock [list $count $sum $flops $flop_sum]
     lassign [dict get $summary $clock] worst worst_name low low_name high high_name
     if {$late > $worst} {
       set worst $late
@@ -106,6 +117,23 @@ dict for {clock figures} $summary {
   if {$skew > $skew_limit} {
     fail [format "%s skew %.1f ps, from %s to %s" $clock $skew $low_name $high_name]
   }
+}
+
+# =============================================================================
+# Arrival by clock
+# =============================================================================
+
+# The flip-flop mean leaves out the SRAMs, as the port budgets' reference does.
+puts ""
+puts [format "%-9s  %6s  %10s  %10s  %10s  %15s" clock sinks "min (ps)" "mean (ps)" "max (ps)" "flop mean (ps)"]
+dict for {clock figures} $summary {
+  lassign $figures worst worst_name low low_name high high_name
+  lassign [dict get $totals $clock] count sum flops flop_sum
+  set mean [expr {$sum / $count}]
+  set flop_mean [expr {$flops ? $flop_sum / $flops : 0.0}]
+  puts [format "%-9s  %6d  %10.1f  %10.1f  %10.1f  %15.1f" $clock $count $low $mean $high $flop_mean]
+  puts [format "figure corner=%s clock=%s sinks=%d flops=%d arrival_min_ps=%.1f arrival_mean_ps=%.1f arrival_max_ps=%.1f flop_mean_ps=%.1f insertion_ps=%.1f insertion_limit_ps=%.1f skew_ps=%.1f skew_limit_ps=%.1f" \
+    $code $clock $count $flops $low $mean $high $flop_mean $worst $insertion_limit [expr {$high - $low}] $skew_limit]
 }
 foreach clock {clk ring_clk} {
   if {![dict exists $summary $clock]} {

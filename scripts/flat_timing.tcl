@@ -63,6 +63,7 @@ foreach cell [get_cells -hierarchical *accumulator_q*] {
 }
 
 puts ""
+puts "figure corner=$code parasitics=[expr {$routed ? {extracted} : {none}}] source=[expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : {unknown}}]"
 puts "Flat timing at $code, [expr {$routed ? {routed, with parasitics, propagated clocks} : {placed, no parasitics, ideal clocks}}]"
 puts ""
 puts [format "%4s  %4s  %5s  %4s  %4s  %12s  %-24s  %10s  %12s" \
@@ -102,6 +103,7 @@ for {set index 0} {$index < 16} {incr index} {
     fail "$tile_name: $pes PEs with accumulators, 16 expected"
   }
   judge "$tile_name accumulator loop" $worst
+  puts "figure corner=$code loop=accumulator tile=$index slack_ps=[show $worst] pe=$worst_pe"
   if {$worst ne "" && ($loop_worst eq "" || $worst < $loop_worst)} {
     set loop_worst $worst
     set loop_tile $index
@@ -155,6 +157,7 @@ for {set row 0} {$row < 4} {incr row} {
       set slack [worst_slack -from $cells -to $cells -path_delay max]
     }
     judge "g_edge\[$row\].u_edge.$register loop" $slack
+    puts "figure corner=$code loop=$register row=$row slack_ps=[show $slack] bits=[llength $cells]"
     puts [format "%4d  %-12s  %5d  %12s" $row $register [llength $cells] [show $slack]]
   }
 }
@@ -189,6 +192,8 @@ puts [format "%-6s  %10s  %12s  %10s  %s" check "WNS (ps)" "TNS (ps)" failing "w
 puts [format "%-6s  %10.1f  %12.1f  %10d  %s" setup $setup_worst $setup_total $setup_count [worst_endpoint max]]
 puts [format "%-6s  %10.1f  %12.1f  %10d  %s" hold $hold_worst $hold_total $hold_count [worst_endpoint min]]
 puts ""
+puts [format "figure corner=%s check=setup wns_ps=%.1f tns_ps=%.1f failing=%d" $code $setup_worst $setup_total $setup_count]
+puts [format "figure corner=%s check=hold wns_ps=%.1f tns_ps=%.1f failing=%d" $code $hold_worst $hold_total $hold_count]
 
 judge "setup" $setup_worst
 judge "hold" $hold_worst

@@ -23,7 +23,7 @@ foreach file [list $top_netlist $tile_netlist $sdc {*}$top_spef {*}$tile_spef] {
     exit 1
   }
 }
-if {$corner ni {ss ff}} {
+if {$corner ni {ss tt ff}} {
   puts "FAIL unknown corner $corner"
   exit 1
 }
