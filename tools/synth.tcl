@@ -63,7 +63,11 @@ if {[llength $gates]} { set_dont_touch $gates }
 # -----------------------------------------------------------------------------
 # Synthesize
 # -----------------------------------------------------------------------------
-synthesize -effort high -stages $out/stages
+# -provable leaves out the rewrites that are hardest to prove. A top built
+# before run A12 took its p FIFO head word apart from the RTL in pointer
+# states that reset never reaches, which the register check of sign-off
+# reports; today's netlists of both levels are the same with or without it.
+synthesize -effort high -provable -stages $out/stages
 
 write_netlist $out/$top.v
 
