@@ -41,7 +41,8 @@ verdict = grep -qx '$(2)' $(1) || (echo "FAIL no '$(2)' in $(1)"; exit 1)
 need = @for file in $(1); do test -f $$file || { echo "FAIL missing input $$file"; exit 1; }; done
 
 .PHONY: own-checks scan-shift scan-shift-tile scan-shift-top xcheck xcheck-rtl xcheck-netlist
-.PHONY: flat-timing flat-timing-ss flat-timing-ff clock-tree clock-tree-ss clock-tree-ff
+.PHONY: flat-timing flat-timing-ss flat-timing-ff clock-tree clock-tree-ss clock-tree-tt clock-tree-ff
+.PHONY: loop-clock-report
 
 own-checks: scan-shift xcheck flat-timing clock-tree
 
@@ -100,19 +101,44 @@ xcheck-netlist: $(CELL_MODELS)
 # -----------------------------------------------------------------------------
 # Flat timing and clock tree, one session a corner
 # -----------------------------------------------------------------------------
+# The commit that the logs name, marked when the checks' own sources differ
+# from it
+FLAT_SOURCES = scripts/read_flat.tcl scripts/flat_timing.tcl scripts/clock_tree_check.tcl \
+               constraints/attn_array.func.sdc tools/checks.mk
+CHECK_SOURCE = $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unknown)$(if \
+               $(shell git status --porcelain -- $(FLAT_SOURCES) 2>/dev/null),+modified)
+
 FLAT_ENV = TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) \
-           TOP_SPEF=$(CHECK_TOP_SPEF) TILE_SPEF=$(CHECK_TILE_SPEF)
+           TOP_SPEF=$(CHECK_TOP_SPEF) TILE_SPEF=$(CHECK_TILE_SPEF) SOURCE=$(CHECK_SOURCE)
 
 flat-timing: flat-timing-ss flat-timing-ff
-clock-tree: clock-tree-ss clock-tree-ff
+clock-tree: clock-tree-ss clock-tree-tt clock-tree-ff
 
-flat-timing-ss flat-timing-ff: CHECK_SCRIPT = scripts/flat_timing.tcl
-clock-tree-ss clock-tree-ff:   CHECK_SCRIPT = scripts/clock_tree_check.tcl
-flat-timing-ss clock-tree-ss:  CHECK_CORNER = ss
-flat-timing-ff clock-tree-ff:  CHECK_CORNER = ff
+flat-timing-ss flat-timing-ff:              CHECK_SCRIPT = scripts/flat_timing.tcl
+clock-tree-ss clock-tree-tt clock-tree-ff:  CHECK_SCRIPT = scripts/clock_tree_check.tcl
+flat-timing-ss clock-tree-ss:               CHECK_CORNER = ss
+clock-tree-tt:                              CHECK_CORNER = tt
+flat-timing-ff clock-tree-ff:               CHECK_CORNER = ff
 
-flat-timing-ss flat-timing-ff clock-tree-ss clock-tree-ff:
+flat-timing-ss flat-timing-ff clock-tree-ss clock-tree-tt clock-tree-ff:
 	@mkdir -p $(CHECKS_DIR)/flat
 	$(FLAT_ENV) CORNER=$(CHECK_CORNER) $(TIMER) $(CHECK_SCRIPT) > $(CHECKS_DIR)/flat/$@.log 2>&1; status=$$?; \
-	  grep -vE '^(read |generated-by|\[WARNING)' $(CHECKS_DIR)/flat/$@.log; test $$status -eq 0
+	  grep -vE '^(read |generated-by|figure |\[WARNING)' $(CHECKS_DIR)/flat/$@.log; test $$status -eq 0
 	@grep -qE ': pass$$' $(CHECKS_DIR)/flat/$@.log || (echo "FAIL no verdict in $(CHECKS_DIR)/flat/$@.log"; exit 1)
+
+# -----------------------------------------------------------------------------
+# Loop and clock datasheet
+# -----------------------------------------------------------------------------
+# Written from the logs of the last flat runs, which must name the same
+# commit. TILE_RUN and TOP_RUN name the layout runs that they read.
+LOOP_CLOCK_LOGS = $(addprefix $(CHECKS_DIR)/flat/,flat-timing-ss.log flat-timing-ff.log \
+                  clock-tree-ss.log clock-tree-tt.log clock-tree-ff.log)
+
+# Named with the checks on one command line, it runs after them.
+loop-clock-report: $(filter flat-timing clock-tree,$(MAKECMDGOALS))
+	$(call need,$(LOOP_CLOCK_LOGS))
+	$(PYTHON) scripts/loop_clock_report.py --logs $(CHECKS_DIR)/flat \
+	  --tile-run "$(TILE_RUN)" --top-run "$(TOP_RUN)" --limits signoff/attn_array.limits.toml \
+	  --command "make flat-timing clock-tree loop-clock-report TILE_RUN=$(TILE_RUN) TOP_RUN=$(TOP_RUN)$(if \
+	    $(filter command line,$(origin CHECKS_DIR)), CHECKS_DIR=$(CHECKS_DIR))" \
+	  --out doc/loop_clock.rst
