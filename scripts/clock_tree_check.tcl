@@ -56,6 +56,9 @@ if {![dict size $groups]} {
 
 puts ""
 puts "figure corner=$code parasitics=[expr {$routed ? {extracted} : {none}}] source=[expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : {unknown}}]"
+foreach file [list $top_netlist $tile_netlist {*}$top_spef {*}$tile_spef] {
+  puts "figure corner=$code input=$file"
+}
 puts "Clock insertion and skew at $code, [expr {$routed ? {routed, with parasitics} : {placed, no parasitics}}]"
 puts ""
 puts [format "%-9s  %-8s  %6s  %12s  %12s  %12s" clock group sinks "mid min (ps)" "mid max (ps)" "late max (ps)"]

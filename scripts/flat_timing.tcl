@@ -64,6 +64,9 @@ foreach cell [get_cells -hierarchical *accumulator_q*] {
 
 puts ""
 puts "figure corner=$code parasitics=[expr {$routed ? {extracted} : {none}}] source=[expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : {unknown}}]"
+foreach file [list $top_netlist $tile_netlist {*}$top_spef {*}$tile_spef] {
+  puts "figure corner=$code input=$file"
+}
 puts "Flat timing at $code, [expr {$routed ? {routed, with parasitics, propagated clocks} : {placed, no parasitics, ideal clocks}}]"
 puts ""
 puts [format "%4s  %4s  %5s  %4s  %4s  %12s  %-24s  %10s  %12s" \

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import hashlib
 import re
 import sys
 import textwrap
@@ -50,6 +51,7 @@ def read_log(path, corner, verdict):
         raise ReportError(f"missing log {path}")
     header = None
     figures = []
+    inputs = []
     verdict_seen = None
     for number_line, line in enumerate(path.read_text().splitlines(), 1):
         where = f"{path}:{number_line}"
@@ -71,7 +73,9 @@ def read_log(path, corner, verdict):
             pairs[match.group(1)] = match.group(2)
         if pairs.get("corner") != corner:
             raise ReportError(f"{where}: corner {pairs.get('corner')}, {corner} expected")
-        if "parasitics" in pairs:
+        if "input" in pairs:
+            inputs.append(pairs["input"])
+        elif "parasitics" in pairs:
             require(pairs, ("source",), where)
             if header is not None:
                 raise ReportError(f"{where}: second header line")
@@ -84,6 +88,14 @@ def read_log(path, corner, verdict):
         raise ReportError(f"{path}: parasitics '{header['parasitics']}', the routed layout is needed")
     if verdict_seen is None:
         raise ReportError(f"{path}: no '{verdict}' verdict line")
+    if not inputs:
+        raise ReportError(f"{path}: no input files named")
+    for name in inputs:
+        if not Path(name).is_file():
+            raise ReportError(f"{path}: input {name} is gone")
+        if Path(name).stat().st_mtime > path.stat().st_mtime:
+            raise ReportError(f"{path}: input {name} was written after the check ran")
+    header["inputs"] = tuple(inputs)
     return header, figures, verdict_seen
 
 
@@ -112,7 +124,7 @@ def flat_figures(path, corner):
     missing += [check for check in ("setup", "hold") if check not in whole]
     if missing:
         raise ReportError(f"{path}: no figure for " + ", ".join(missing))
-    return header["source"], accumulator, edge, whole, verdict
+    return header, accumulator, edge, whole, verdict
 
 
 def clock_figures(path, corner):
@@ -129,7 +141,7 @@ def clock_figures(path, corner):
     missing = [clock for clock in CLOCKS if clock not in clocks]
     if missing:
         raise ReportError(f"{path}: no figure for clock " + ", ".join(missing))
-    return header["source"], clocks, verdict
+    return header, clocks, verdict
 
 
 # -----------------------------------------------------------------------------
@@ -194,23 +206,32 @@ def write_sheet(args):
         raise ReportError("name the tile's and the top's layout runs (TILE_RUN=, TOP_RUN=)")
 
     sources = set()
+    inputs = set()
     verdicts = []
     flat = {}
     for corner in LOOP_CORNERS:
-        source, accumulator, edge, whole, verdict = flat_figures(logs / f"flat-timing-{corner.lower()}.log", corner)
-        sources.add(source)
+        header, accumulator, edge, whole, verdict = flat_figures(logs / f"flat-timing-{corner.lower()}.log", corner)
+        sources.add(header["source"])
+        inputs.add(header["inputs"])
         verdicts.append(verdict)
         flat[corner] = (accumulator, edge, whole)
     clocks = {}
     for corner in CLOCK_CORNERS:
-        source, figures, verdict = clock_figures(logs / f"clock-tree-{corner.lower()}.log", corner)
-        sources.add(source)
+        header, figures, verdict = clock_figures(logs / f"clock-tree-{corner.lower()}.log", corner)
+        sources.add(header["source"])
+        inputs.add(header["inputs"])
         verdicts.append(verdict)
         clocks[corner] = figures
 
     if len(sources) != 1:
         raise ReportError("the logs name different commits: " + ", ".join(sorted(sources)))
     source = sources.pop()
+    if len(inputs) != 1:
+        raise ReportError("the logs read different netlists or parasitics")
+    input_rows = []
+    for name in inputs.pop():
+        digest = hashlib.sha256(Path(name).read_bytes()).hexdigest()
+        input_rows.append([f"``{name}``", f"``{digest[:16]}``"])
     if source == "unknown" or source.endswith("+modified"):
         raise ReportError(f"the logs were made from '{source}', not from a clean commit")
 
@@ -296,6 +317,8 @@ def write_sheet(args):
         that of tile run {args.tile_run} with top run {args.top_run}, and the figures
         were made at commit ``{source}`` by the following command."""))
     parts.append(f"::\n\n    {args.command}")
+    parts.append("The netlists and parasitics that the checks read are listed in the following table.")
+    parts.append(table(["File", "SHA-256 (first 16 digits)"], input_rows))
     parts.append(para(f"""
         Every slack is a setup slack at the core period of {period:,.0f} ps less
         {uncertainty:.0f} ps of uncertainty, with 5% on-chip variation, and the limit
