@@ -134,11 +134,15 @@ flat-timing-ss flat-timing-ff clock-tree-ss clock-tree-tt clock-tree-ff:
 LOOP_CLOCK_LOGS = $(addprefix $(CHECKS_DIR)/flat/,flat-timing-ss.log flat-timing-ff.log \
                   clock-tree-ss.log clock-tree-tt.log clock-tree-ff.log)
 
+# Inputs given on the command line are named in the datasheet's command
+LOOP_CLOCK_INPUTS = CHECKS_DIR CHECK_TOP_NETLIST CHECK_TILE_NETLIST CHECK_TOP_SPEF CHECK_TILE_SPEF
+LOOP_CLOCK_GIVEN  = $(strip $(foreach name,$(LOOP_CLOCK_INPUTS),$(if \
+                      $(filter command line,$(origin $(name))),$(name)=$($(name)))))
+
 # Named with the checks on one command line, it runs after them.
 loop-clock-report: $(filter flat-timing clock-tree,$(MAKECMDGOALS))
 	$(call need,$(LOOP_CLOCK_LOGS))
 	$(PYTHON) scripts/loop_clock_report.py --logs $(CHECKS_DIR)/flat \
 	  --tile-run "$(TILE_RUN)" --top-run "$(TOP_RUN)" --limits signoff/attn_array.limits.toml \
-	  --command "make flat-timing clock-tree loop-clock-report TILE_RUN=$(TILE_RUN) TOP_RUN=$(TOP_RUN)$(if \
-	    $(filter command line,$(origin CHECKS_DIR)), CHECKS_DIR=$(CHECKS_DIR))" \
+	  --command "make flat-timing clock-tree loop-clock-report TILE_RUN=$(TILE_RUN) TOP_RUN=$(TOP_RUN)$(if $(LOOP_CLOCK_GIVEN), $(LOOP_CLOCK_GIVEN))" \
 	  --out doc/loop_clock.rst
