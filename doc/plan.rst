@@ -372,10 +372,31 @@ test enable of every clock gate.
 6 Size
 ======
 
-The planned cells of each unit are listed in the following table. They are
-planning estimates, and the first synthesis of each level will replace them.
-Its cell counts by module will be recorded in this section beside the
-estimates.
+The tile synthesizes to 18,211 cells with ``ROWS`` = 2, the top of its range,
+and places as 20,741 cells once its clock tree, buffers and taps are added
+(run T6). The top level's own logic synthesizes to 33,508 cells and places as
+51,555 (run A13). The block therefore holds 16 x 20,741 + 51,555 = 383,411
+placed cells, against the specification's estimate of about 433,000 (sixteen
+tiles of 26,000 and 17,000 of the spine's own). Every function of sections 2
+and 3 is in these counts, and no cell was added to reach a size. The cells of
+each level are given in the following table, with the synthesized counts from
+each level's synthesis report and the placed counts from its sign-off run.
+
+================ ================ ============= ========== =================
+Level            Planned          Synthesized   Placed     Run
+================ ================ ============= ========== =================
+Tile             26,000           18,211        20,741     T6
+Top, own cells   about 19,700     33,508        51,555     A13
+Block            about 435,700    324,884       383,411    T6 with A13
+================ ================ ============= ========== =================
+
+The planned size of the tile is the measured 18,211 cells. The tile came in
+below its estimate, so ``ROWS`` stays at 2 and the group keeps four queries.
+The top came in at about 1.7 times its estimate (section 6.1), which widened
+the spine (section 7.6).
+
+The estimate of each unit is listed in the following table. The estimates of
+the top's units stand as planned, and section 6.1 gives their first synthesis.
 
 ============== ==================== ======= ==============
 Unit           Module               Level   Planned cells
@@ -394,16 +415,10 @@ Ring slice     attn_ring            top     700
 Top level      attn_array           top     about 19,700
 ============== ==================== ======= ==============
 
-A tile holds sixteen PEs and the tile network (16 x 1,400 + 3,600 = 26,000).
-The units of the top level add up to 19,300 with four edge units. The top is
-planned at about 19,700 cells outside the tiles, which leaves about 400 for
-the reset pipeline, the port enables and the other logic between units. The
-sixteen tiles and the top come to about 435,700 cells.
-
-The tile is planned with ``ROWS`` = 2. If the first synthesis of the tile runs
-far above 26,000 cells, ``ROWS`` is set to 1. That halves the group to two
-queries and brings the tile back near its planned size, and the floorplan
-below then still holds.
+The estimate gave a tile as sixteen PEs and the tile network
+(16 x 1,400 + 3,600 = 26,000). The units of the top level add up to 19,300
+with four edge units, and about 400 more were planned for the reset pipeline,
+the port enables and the other logic between units.
 
 6.1 First synthesis
 -------------------
@@ -435,6 +450,38 @@ keeps four queries. The top's own cells are about 1.8 times the plan, mainly
 from the dividers, the north entry and the p FIFO. They stay under the
 1.5-times margin that sign-off allows on its planned 34,000, and they widen the
 spine (section 7).
+
+6.2 Tile against its estimate
+-----------------------------
+
+The estimate sized the tile unit by unit. The same RTL synthesized with each
+PE kept as a module of its own (``make synth-attn_tile TILE_KEEP=attn_pe`` in
+a separate build folder) gives the split in the following table, beside the
+flat synthesis of run T6 from which the tile is built. Registers are counted
+from the register list of each synthesis, and inverters from its cell report.
+
+================== ========== =================== =========== ===========
+Part               Planned    Kept as modules     Registers   Inverters
+================== ========== =================== =========== ===========
+PE                 1,400      1,116 to 1,134      131         233 (mean)
+Tile network       3,600      2,137               361         745
+Tile, summed       26,000     20,138              2,457       4,479
+Tile, flat (T6)               18,211              2,457       2,882
+================== ========== =================== =========== ===========
+
+What the estimate assumed and the design does not need is a boundary around
+each PE. Summed unit by unit, as the estimate sums them, the tile takes 20,138
+cells. Synthesized flat, it takes 1,927 fewer with the same 2,457 registers.
+Of these, 1,597 are inverters: the scan flip-flop has only an inverted output,
+so a kept boundary must restore the polarity of every register signal that
+crosses it, while flat synthesis folds that inversion into the logic on either
+side. The other 330 are logic that flat synthesis merges across the
+boundaries.
+
+The rest of the difference lies inside the units. Each PE came in 266 to 284
+cells below 1,400 and the tile network 1,463 below 3,600, with every register
+and function of section 3.2 in place. The plan recorded no basis for either
+estimate, so no further cause is named here.
 
 7 Floorplan
 ===========
