@@ -116,6 +116,9 @@ TILE_VIEWS = $(BUILD)/attn_tile/views/attn_tile.lef \
 $(eval $(call level_rules,attn_tile,))
 $(eval $(call level_rules,attn_array,$(TILE_VIEWS)))
 
+# The top's routing stage times the shift mode beside the functional one.
+$(BUILD)/attn_array/8_route.odb: $(call sum,attn_array,constraints/attn_array.shift.sdc)
+
 tile_stage = $(BUILD)/attn_tile/$(1).odb
 top_stage  = $(BUILD)/attn_array/$(1).odb
 
@@ -262,7 +265,7 @@ signoff-top: top signoff-tile
 
 # Every level from its sources, then the project's own checks
 signoff: signoff-tile signoff-top
-	$(MAKE) -k own-checks
+	$(MAKE) -k own-checks checks
 
 # =============================================================================
 # Own checks
@@ -270,7 +273,7 @@ signoff: signoff-tile signoff-top
 
 CHECK = $(OPENROAD) -no_init -exit
 
-.PHONY: check-tile check-top
+.PHONY: check-tile check-top hold-buffers
 
 checks: check-tile check-top
 
@@ -278,6 +281,10 @@ check-tile: $(call tile_stage,6_place)
 	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/6_place.def $(CHECK) scripts/check_floorplan.tcl
 	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/1_floorplan.def $(CHECK) scripts/check_utilization.tcl
 	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/6_place.def $(CHECK) scripts/check_vt_share.tcl
+
+# Hold buffers of the top by the pins that their chains feed
+hold-buffers: $(call top_stage,9_finish)
+	LEVEL=attn_array DEF=$(BUILD)/attn_array/final/attn_array.def $(CHECK) scripts/count_hold_buffers.tcl
 
 check-top: $(call top_stage,6_place)
 	LEVEL=attn_array DEF=$(BUILD)/attn_array/6_place.def $(CHECK) scripts/check_floorplan.tcl

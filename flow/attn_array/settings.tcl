@@ -177,9 +177,10 @@ set route_adjustments    {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # route (runs A10 and A11).
 set repair_design_on_placement 1
 
-# Shift-mode hold is repaired as well: the first whole sign-off (A11) found
-# scan_in[36] to the ring chain's first flop 10.5 ps short in shift mode.
-set hold_repair_scan_free      1
+# Shift-mode hold is repaired as well, under the shift constraints: the first
+# whole sign-off (A11) found scan_in[36] to the ring chain's first flop
+# 10.5 ps short in shift mode.
+set shift_hold_sdc       constraints/attn_array.shift.sdc
 set route_wns_floor      -25
 set route_seed           0
 set antenna_diode        {}

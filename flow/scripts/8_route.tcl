@@ -7,7 +7,25 @@ source flow/scripts/load.tcl
 
 read_stage 7_cts
 set ::clock_tree_built 1
+
+# Where a level asks for it, the shift mode joins the functional one as a
+# mode of its own, at both corners. Every repair then sees both modes:
+# shift-mode hold (a chain's input port to its first flop, a flop's output to
+# the next scan input) gets its buffers, and no buffer goes where it would
+# cost functional setup. Lifting the case analysis on scan enable instead
+# would also pad scan enable's own paths to every scan mux, which neither
+# mode times.
+set shift_mode [expr {[info exists shift_hold_sdc] && $shift_hold_sdc ne ""}]
+if {$shift_mode} {
+  set_mode func
+}
 read_constraints
+if {$shift_mode} {
+  read_sdc -mode shift $shift_hold_sdc
+  define_scene ss_shift -mode shift -liberty [corner_libraries ss]
+  define_scene ff_shift -mode shift -liberty [corner_libraries ff]
+  set_mode func
+}
 
 # =============================================================================
 # Global route
@@ -43,15 +61,6 @@ if {!$repair_before_route} {
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
-# The functional constraints hold scan enable low, which hides the scan
-# paths' hold. Where a level asks for it, hold is repaired again with scan
-# enable free, so that the shift paths, such as a chain's input port to its
-# first flop, get their buffers too.
-if {[info exists hold_repair_scan_free] && $hold_repair_scan_free} {
-  unset_case_analysis [get_ports $scan_enable_port]
-  repair_timing -hold -hold_margin $hold_margin
-  set_case_analysis 0 [get_ports $scan_enable_port]
-}
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -63,6 +72,10 @@ puts $report [format "%-18s %10.1f ps" setup_wns $setup_wns]
 puts $report [format "%-18s %10.1f ps" setup_tns [total_negative_slack -max -corner ss]]
 puts $report [format "%-18s %10.1f ps" hold_wns_ss [worst_slack -min -corner ss]]
 puts $report [format "%-18s %10.1f ps" hold_wns_ff [worst_slack -min -corner ff]]
+if {$shift_mode} {
+  puts $report [format "%-18s %10.1f ps" shift_hold_ss [worst_slack -min -scene ss_shift]]
+  puts $report [format "%-18s %10.1f ps" shift_hold_ff [worst_slack -min -scene ff_shift]]
+}
 close $report
 report_design_area >> $reports/8_global_route.rpt
 report_checks -path_delay max -corner ss -digits 1 > $reports/8_global_route_setup.rpt
