@@ -1,0 +1,316 @@
+.. ===========================================================================
+.. integration.rst : integration notes of the attention array macro
+.. ===========================================================================
+
+=================
+Integration Notes
+=================
+
+1 Block
+=======
+
+The attention array (``attn_array``) is delivered as a hard macro of
+644.22 x 151.74 um. It holds sixteen instances of the hardened tile
+(``attn_tile``) and two SRAM instances whose layout integration supplies
+(section 8). It runs on the core clock ``clk`` at 850 MHz and on the register
+ring clock ``ring_clk`` at 100 MHz, which is asynchronous to it, and has two
+modes, functional and scan shift. Signals are routed on M1 to M7, and M8 and
+M9 carry the power mesh and the supply pins.
+
+Every figure here belongs to tile run T6 with top run A13, the layout that
+passed sign-off at both levels, and each table names the check that gave it.
+The ports, transfers and registers are specified in the Attention Array
+Interface.
+
+2 Views
+=======
+
+``make handoff`` builds the top to GDS with its views and collects them in
+``build/handoff``, with the SHA-256 checksum of every file in
+``build/handoff/SHA256SUMS``. The files are listed in the following table.
+
+================================== ===========================================
+File                               Contents
+================================== ===========================================
+attn_array/attn_array.gds          merged layout, with the tile's layout in
+                                   each tile instance and the SRAM cells
+                                   empty
+attn_array/attn_array.lef          abstract with outline, pins and
+                                   obstructions
+attn_array/attn_array_slow.lib     timing model at SS
+attn_array/attn_array_typical.lib  timing model at TT
+attn_array/attn_array_fast.lib     timing model at FF
+attn_array/attn_array.v            routed netlist, fill and tap cells left
+                                   out
+attn_array/attn_array.spef         parasitics of the top level's own nets
+attn_array/attn_array.func.sdc     constraints of the functional mode
+attn_array/attn_array.shift.sdc    constraints of the scan shift mode
+attn_tile/                         the same views of the tile, for a flat
+                                   look inside the macro
+================================== ===========================================
+
+Each timing model is extracted from the routed layout with its parasitics, at
+one corner in a session of its own, and without the port driver and the
+derates of the constraints, which the level above applies to the model's arcs.
+The hand-off constraints are written by the timing tool from the final
+database, with every reference resolved.
+
+3 Clock Latency
+===============
+
+The clock reaches the registers through two balanced trunks from the clk pin
+at north center (the plan, section 9). The latency measured flat from the clk
+pin to the clock pin of every flip-flop and of both SRAMs is given in the
+following table. Each arrival is taken midway between its early and late
+value, where the 5% derates cancel, and skew is the spread of those arrivals.
+
+======== ======= ========== =========== ========== ==========
+Clock    Corner  Min (ps)   Mean (ps)   Max (ps)   Skew (ps)
+======== ======= ========== =========== ========== ==========
+clk      SS      346.3      356.3       368.9      22.7
+clk      TT      262.5      271.2       279.2      16.6
+clk      FF      215.7      223.8       230.4      14.7
+ring_clk SS      65.3       66.2        66.8       1.5
+ring_clk TT      47.2       48.1        48.7       1.5
+ring_clk FF      37.3       38.3        38.9       1.6
+======== ======= ========== =========== ========== ==========
+
+These figures come from ``make clock-tree`` on T6 with A13, and the datasheet
+Loop Slack and Clock Insertion (section 4) gives them with their limits. The
+latency at the SRAM clock pins takes the pin load of the SRAM's typical-only
+model.
+
+The port budgets of section 4 count from the mean clock arrival at the top
+level's own registers. The constraints name as the reference of every port
+delay the register whose arrival lies nearest that mean, and the clock check
+of sign-off on A13 measured the mean and the spread of the port registers
+around it as the following table gives. That check counts the top level's
+registers alone, with the tiles as timing models, and its mean at SS lies
+5.5 ps above the flat mean of every flip-flop.
+
+======= ================== =============================== ==========
+Corner  Mean arrival (ps)  Farthest port register (ps)     Limit (ps)
+======= ================== =============================== ==========
+SS      361.8              11.3                            58.8
+TT      276.8              9.9                             58.8
+FF      229.5              9.0                             58.8
+======= ================== =============================== ==========
+
+The core's shared buffer and writeback unit exchange the key, value, query and
+output streams with the block unretimed. Their registers must therefore be
+clocked at the same latency as the reference at each corner, because every
+budget of section 4 assumes that both ends see the clock edge at the same
+time. ring_clk has a latency of its own, given above, against ring port
+budgets of 4.5 ns.
+
+4 Port Budgets
+==============
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF in
+the block's timing, and each delay counts from the reference of section 3. An
+input delay is the latest arrival at the pin after the clock edge, and an
+output delay the time that the outside needs after the pin. The budgets of the
+functional mode are listed by interface in the following table.
+
+================== ====================================================== ========== ========= ==========
+Interface          Ports                                                  Clock      Max (ps)  Min (ps)
+================== ====================================================== ========== ========= ==========
+Key, value, query  key_valid, key_data, key_scale, value_valid,           clk        530 in    0
+                   value_data, value_scale, query_valid, query_slot,
+                   query_data, query_scale
+Stream ready       key_ready, value_ready, query_ready                    clk        590 out   0
+Output stream      out_valid, out_data, out_last                          clk        640 out   0
+Output ready       out_ready                                              clk        590 in    0
+Sequencer          seq_start, seq_slot, seq_keys                          clk        590 in    0
+Sequencer          seq_ready, seq_done                                    clk        590 out   0
+Reset and scan     rst_n, scan_en, scan_in[35:0]                          clk        590 in    0
+Scan out           scan_out[35:0]                                         clk        590 out   0
+Register ring      ring_rst_n, ring_id, ring_in_*, scan_in[36]            ring_clk   4,500 in  0
+Register ring      ring_out_*, scan_out[36]                               ring_clk   4,500 out 0
+================== ====================================================== ========== ========= ==========
+
+In the scan shift mode both clocks run at 10 ns, and every port has 4,000 ps
+in and out on its own clock (chain 36 and the ring ports on ring_clk, the rest
+on clk). The setup uncertainty is 35 ps and the hold uncertainty 8 ps on both
+clocks in both modes.
+
+The pins are placed as the following table gives, all on M5. Tile column c
+counts 0 to 7 from the west, and the exact positions are those of the
+abstract.
+
+================================================== ====== =========================================
+Pins                                               Edge   Place
+================================================== ====== =========================================
+key_data, value_data                               north  bits 64c to 64c + 63 of each bus above
+                                                          tile column c, the two buses interleaved
+                                                          bit by bit
+clk, rst_n, key_valid, key_scale, key_ready,       north  center, over the spine beside the query
+value_valid, value_scale, value_ready, seq_*,             SRAM
+query_*
+out_*, ring_*, scan_en, scan_in[36:32],            south  center, under the spine beside the output
+scan_out[36:32]                                           SRAM
+scan_in[2t], scan_in[2t+1], scan_out[2t],          south  below the tile column of tile t
+scan_out[2t+1]
+================================================== ====== =========================================
+
+5 Power
+=======
+
+The block has one supply pair, VDD and VSS, with its pins on M9. The grid of
+the top level is built from the straps in the following table (the plan,
+section 10, gives the layers of both levels). Each strap of a pair is followed
+by the other rail's strap at the given spacing, and the pair repeats at the
+given pitch.
+
+====== =========== ========== ============ ============ ====================================
+Layer  Direction   Width (um) Spacing (um) Pitch (um)   Use
+====== =========== ========== ============ ============ ====================================
+M9     vertical    1.600      1.600        25.0         mesh and supply pins, 26 of each rail
+M8     horizontal  1.600      1.600        21.6         mesh
+M7     vertical    0.544      0.544        10.8         straps over the tiles and the spine,
+                                                        joined to the tiles' M6 supply pins
+M6     horizontal  0.288      0.096        5.4          straps over the spine, the north
+                                                        strip and the mid channel
+M5     vertical    0.120      0.072        5.4          straps, crossing the SRAMs' M4 pins
+====== =========== ========== ============ ============ ====================================
+
+The power at TT in the workload run of the testbench (groups of 1,024 keys
+with every stream at full rate) is given in the following table, from the
+power check of sign-off.
+
+=================== ============ ==========================================
+Part                Power (mW)   Source
+=================== ============ ==========================================
+Sixteen tiles       105.1        6.57 mW each, the tile's own run (T6)
+Two SRAMs           12.8         estimate, 2.4 mW each from the typical-only
+                                 model plus the 4 mW that the specification
+                                 sets
+Top level's cells   25.7         run A13
+Block               143.6        run A13
+=================== ============ ==========================================
+
+The static drop of each level and its share of the 2% that the specification
+allows per rail are given in the following table. The drops of the two levels
+add, since the tile's grid hangs from the top's.
+
+======== =========== =========== ========== =====================
+Level    VDD         VSS         Limit      Run
+======== =========== =========== ========== =====================
+Tile     0.19%       0.19%       0.5%       tile sign-off, T6
+Top      1.42%       1.07%       1.5%       top sign-off, A13
+Sum      1.61%       1.26%       2%
+======== =========== =========== ========== =====================
+
+The drop runs fed each rail over the whole length of its supply pins, the 26
+M9 straps of the top 25 um apart and the 13 M6 pins of the tile, at 0.7 V. The
+plan's bump model, bumps 50 um apart under 16 um pads (the plan, section 10),
+was not run, so the drop at the chip's bumps is not known. The worst drop of
+the top lies at the query SRAM (u_query_buf.u_sram.u_ram), whose current is an
+estimate.
+
+6 Resets and Modes
+==================
+
+Both resets are synchronous and active low, and either may be asserted alone.
+Their minimum lengths are given in the following table, and the Attention
+Array Interface, section 5, gives what each clears and how the ready outputs
+behave around it.
+
+=========== ====================== ==============================================
+Reset       Minimum length         Clears
+=========== ====================== ==============================================
+rst_n       64 clk cycles          the clk domain, with the SRAM contents kept
+ring_rst_n  8 ring_clk cycles      the ring slice's writable registers and any
+                                   message in it
+=========== ====================== ==============================================
+
+The block enters scan shift when scan_en is raised, with both clocks at a
+period of 10 ns or more. Every scan enable and the test enable of every clock
+gate follow scan_en, and both SRAMs are held disabled while it is high, so a
+shift writes neither SRAM. After a shift every register holds shifted data.
+rst_n must therefore be low from the cycle in which scan_en falls, for at
+least 64 clk cycles, and ring_rst_n for at least 8 ring_clk cycles, before any
+transfer. The SRAMs stay disabled while the rst_n pin is low, so the query
+slots loaded before the shift survive it (the review run of the testbench on
+the routed netlist of A13).
+
+The 37 scan chains are listed in the following table, with their lengths from
+the scan stitch reports of T6 and A13. No chain mixes clocks.
+
+========== ======================================= ========= ==========================
+Chains     Ports                                   Clock     Flip-flops
+========== ======================================= ========= ==========================
+0 to 31    scan_in[31:0], scan_out[31:0]           clk       1,228 on even chains and
+                                                             1,229 on odd ones, tile t on
+                                                             chains 2t and 2t + 1
+32 to 34   scan_in[34:32], scan_out[34:32]         clk       2,648 each
+35         scan_in[35], scan_out[35]               clk       2,649
+36         scan_in[36], scan_out[36]               ring_clk  183, the ring slice
+========== ======================================= ========= ==========================
+
+A pattern through every chain was simulated on the routed netlists of A13
+(``make scan-shift``).
+
+The register ring passes through the block's slice, which registers every
+message and forwards it one ring_clk cycle later. ring_id is this core's ring
+address and must be held static. The slice answers reads and writes of its
+five registers (the Attention Array Interface, section 4), and its link with
+the clk domain is a four-phase handshake inside the block.
+
+7 Clock Crossings in the Timing Model
+=====================================
+
+Every path between clk and ring_clk inside the block is a four-phase handshake
+through a two-flop synchronizer, constrained to one core period (1,176 ps) with
+clock latency ignored and no hold check. The timing models leave these
+exceptions out, as the log of each model's extraction notes. Where integration
+times a path between the two clocks through the block's pins, it must apply
+the same exceptions in its own constraints, as the crossing section of the
+functional constraints does:
+
+- set_max_delay 1176 -ignore_clock_latency from clk to ring_clk, and from
+  ring_clk to clk
+- set_false_path -hold from clk to ring_clk, and from ring_clk to clk
+
+Without them such a path is timed between the nearest edges of the two
+clocks, and the model is too tight.
+
+8 SRAMs
+=======
+
+Both SRAMs are the kit's ``fakeram_256x64`` behind the block's wrapper. Its
+Liberty view is typical only, so the constraints derate it by 10% (twice the
+5% of the cells), and every figure that rests on it is an estimate: the timing
+of the SRAM paths in the views, the SRAM power and the drop near the SRAMs.
+
+The SRAM has no layout of its own. The merged GDS holds an empty cell of that
+name at each instance, and sign-off took it as a black box in DRC and LVS.
+Integration places the real memory's layout at the instances in the following
+table, from the final DEF of A13 (lower left corner, in um).
+
+========================== ==================== ============
+Instance                   Place                Orientation
+========================== ==================== ============
+u_query_buf.u_sram.u_ram   (343.460, 107.616)   N
+u_out_buf.u_sram.u_ram     (284.040, 2.160)     FN
+========================== ==================== ============
+
+9 Not Checked
+=============
+
+The following was not checked at either level:
+
+- the static drop with bumps, as section 5 gives, and any dynamic drop
+- current density and electromigration, which sign-off writes out but does not
+  judge
+- crosstalk, since no signal-integrity analysis was run
+- flat timing of the scan shift mode, and flat setup and hold at TT
+- glitch power, since the activity comes from a run without cell delays
+- the real SRAM's timing, power and layout
+- metal density, since no metal fill is inserted
+- antenna rules, which the kit does not have
+- the 115,417 DRC markers of A13 in 14 rules that stock blocks of the kit also
+  break, which sign-off does not judge
+- fault coverage of the scan chains, since only shift was simulated
+- the views in the chip's own context, where the timing models, the abstract
+  and the hand-off constraints have not been read back
