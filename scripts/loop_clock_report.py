@@ -53,8 +53,8 @@ def read_log(path, corner, verdict):
     figures = []
     inputs = []
     verdict_seen = None
-    for number_line, line in enumerate(path.read_text().splitlines(), 1):
-        where = f"{path}:{number_line}"
+    for line_number, line in enumerate(path.read_text().splitlines(), 1):
+        where = f"{path}:{line_number}"
         if line.startswith(verdict + " "):
             verdict_seen = line
         if not line.startswith("figure"):
@@ -119,6 +119,10 @@ def flat_figures(path, corner):
                                           int(number(pairs["failing"], where))), where)
         else:
             raise ReportError(f"{where}: unknown figure {pairs}")
+    extra = sorted(set(accumulator) - set(range(TILES))) + sorted(set(edge) - {(row, loop) for row in range(ROWS)
+                                                                              for loop in EDGE_LOOPS})
+    if extra:
+        raise ReportError(f"{path}: figures for unknown tiles or rows {extra}")
     missing = [f"accumulator tile {tile}" for tile in range(TILES) if tile not in accumulator]
     missing += [f"{loop} row {row}" for row in range(ROWS) for loop in EDGE_LOOPS if (row, loop) not in edge]
     missing += [check for check in ("setup", "hold") if check not in whole]
