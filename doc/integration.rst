@@ -50,8 +50,9 @@ attn_tile/                         the same views of the tile, for a flat
 ================================== ===========================================
 
 Each timing model is extracted from the routed layout with its parasitics, at
-one corner in a session of its own, and without the port driver and the
-derates of the constraints, which the level above applies to the model's arcs.
+one corner in a session of its own. It leaves out the port driver of the
+constraints, which would be counted into every arc, and their derates, which
+the level above applies to the model's arcs.
 The hand-off constraints are written by the timing tool from the final
 database, with every reference resolved.
 
@@ -88,13 +89,13 @@ around it as the following table gives. That check counts the top level's
 registers alone, with the tiles as timing models, and its mean at SS lies
 5.5 ps above the flat mean of every flip-flop.
 
-======= ================== =============================== ==========
-Corner  Mean arrival (ps)  Farthest port register (ps)     Limit (ps)
-======= ================== =============================== ==========
-SS      361.8              11.3                            58.8
-TT      276.8              9.9                             58.8
-FF      229.5              9.0                             58.8
-======= ================== =============================== ==========
+======= ================== ==================================== ==========
+Corner  Mean arrival (ps)  Farthest port register from it (ps)  Limit (ps)
+======= ================== ==================================== ==========
+SS      361.8              11.3                                 58.8
+TT      276.8              9.9                                  58.8
+FF      229.5              9.0                                  58.8
+======= ================== ==================================== ==========
 
 The core's shared buffer and writeback unit exchange the key, value, query and
 output streams with the block unretimed. Their registers must therefore be
