@@ -373,14 +373,15 @@ test enable of every clock gate.
 ======
 
 The tile synthesizes to 18,211 cells with ``ROWS`` = 2, the top of its range,
-and places as 20,741 cells once its clock tree and repair buffers are in
-(run T6). The top level's own logic synthesizes to 33,508 cells and places as
-51,555 (run A13). Placed counts leave out taps, fillers and macros. The block therefore holds 16 x 20,741 + 51,555 = 383,411
-placed cells, against the specification's estimate of about 433,000 (sixteen
-tiles of 26,000 and 17,000 of the spine's own). Every function of sections 2
-and 3 is in these counts, and no cell was added to reach a size. The cells of
-each level are given in the following table, with the synthesized counts from
-each level's synthesis report and the placed counts from its sign-off run.
+and places as 20,741 cells once its clock tree and repair buffers are in (run
+T6). The top level's own logic synthesizes to 33,508 cells and places as
+51,555 (run A13). Placed counts leave out taps, fillers and macros. The block
+therefore holds 16 x 20,741 + 51,555 = 383,411 placed cells, against the
+specification's estimate of about 433,000 (sixteen tiles of 26,000 and 17,000
+of the spine's own). Every function of sections 2 and 3 is in these counts,
+and no cell was added to reach a size. The cells of each level are given in
+the following table, with the synthesized counts from each level's synthesis
+report and the placed counts from its sign-off run.
 
 ================ ================ ============= ========== =================
 Level            Planned          Synthesized   Placed     Run
