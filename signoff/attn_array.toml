@@ -62,3 +62,15 @@ reason = "data registers load only while request and acknowledge are both low, a
 # -----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# -----------------------------------------------------------------------------
+# Probe bench
+# -----------------------------------------------------------------------------
+# Binds probes into the sequencer, the ring slice and the tiles. They preset
+# GROUPS below the bit 17 carry and check the invariants behind the equivalent
+# mutants. The mutants run on a flattened array with no such modules, so the
+# probes stay unbound there and the bench runs its port checks alone.
+[[extra_bench]]
+top      = "attn_array_probe_tb"
+files    = ["tests/attn_array_probe_tb.sv"]
+plusargs = ["+test=carry +groups_preset=1fffe +seed=11", "+test=resets +seed=12"]
