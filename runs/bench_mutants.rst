@@ -6,8 +6,8 @@
 First Coverage and Mutant Run
 =============================
 
-1 Run
-=====
+1 Runs
+======
 
 The function checks of the top (lock, design, bench, coverage and mutants)
 ran on the complete RTL once every bench run passed. They took 14 minutes on
@@ -27,36 +27,95 @@ mutation flow reads the RTL, the output buffer's variable part-select wrote
 only word 0 of each beat. The beat is now assembled with a word select, which
 every reading takes the same way.
 
+The design, bench, coverage and mutant checks then ran again on the frozen
+RTL with the probe bench of section 2 as a second bench of the top. The
+mutant check drew the same 50 mutants as the whole sign-off run on A13, and
+the run took 15.7 minutes. Its results are given in the following table.
+
+============ ========================== ===================================
+Check        Result                     Figure
+============ ========================== ===================================
+design       14 of 14 items passed      30 s
+bench        14 of 14 items passed      bench_group_cycles 1,247, last beat
+                                        at 1,471 cycles, 210 s
+coverage     lines and branches pass    99.8% of lines, 99.7% of branches,
+                                        237 s
+mutants      both bars pass             29 of 30 caught (96.7%) in the whole
+                                        draw, 17 of 20 (85%) in control
+                                        logic, survivors 9, 94, 96 and 105,
+                                        940 s
+============ ========================== ===================================
+
+The bench check runs the top's own bench alone. The probe bench runs in the
+coverage check, where both of its runs passed with every probe bound::
+
+    SUMMARY test carry seed 11: 4 done pulses, 4 groups sent, preset applied, 4 group writes,
+            80 snapshot cycles, 128 first ACC ops, 4096 drain ops, 0 errors
+    SUMMARY test resets seed 12: 16 done pulses, 16 groups sent, preset not applied, 16 group writes,
+            375 snapshot cycles, 672 first ACC ops, 17376 drain ops, 0 errors
+
+It also runs for every mutant, but there with no probe bound (section 2), so
+the survivors are those of A13. Mutant 5 now fails the corners group in the
+mutant check itself.
+
 2 Survivors
 ===========
 
-Each survivor of the run is listed in the following table with what was done
-about it.
+The top's own bench drives only the ports. The probe bench
+(``attn_array_probe_tb``) drives the ports in the same way and binds a probe
+into the sequencer, the ring slice and each of the 16 tiles. Its carry run
+(``+test=carry``) writes 0x0001FFFE into the group counter after reset and
+reads GROUPS over the ring after each of three groups, expecting 0x0001FFFF,
+0x00020000 and 0x00020001, then 0 after rst_n. Its resets run
+(``+test=resets``) applies rst_n and ring_rst_n at their minimum lengths,
+alone and together, at random points of a group and of the snapshot
+handshake, and reads GROUPS after each. The probes assert the invariants of
+the following table in both runs, and a run fails when a bound probe never
+judged a case.
+
+The mutant check runs every mutant on the array as Yosys flattens it, where no
+sequencer, ring or tile module is left. The probes bind to nothing there, and
+the bench runs its port checks alone and prints a note that it does. A
+hierarchical reference into the array, a deposit by assignment and a force all
+fail to compile against that flattened array, because only the two memories
+and the clock gate cells keep their names. Gate-level simulation runs the
+top's own bench alone. The probe checks therefore act in the coverage check
+and in runs on the RTL, and cannot catch a mutant in the mutant check.
+
+Each survivor of the two drawings is listed in the following table with its
+answer.
 
 ======================================== =========================================================
 Survivor                                 Answer
 ======================================== =========================================================
-5: query NaN test of the east lane       killed by a new corners group whose queries are 0x5F
-compares against 0x5F                    and 0xDF and whose keys and values are every code one
-                                         bit away from NaN; the mutant now fails that group
-8: ring snapshot copy of CYCLES taken    no test: the snapshot data is held stable for as long as
-on every cycle of a request              the request is high, so taking it again gives the same
-                                         value
-94: bit 17 of GROUPS stuck at 0          no short test: it needs 131,072 groups
-96: accumulate enable stuck high in      no test: every other op carries zero p and shift, so an
-one tile row                             accumulate on them adds zero and keeps the value
-105: done pulse not qualified by the     no test: the output buffer reports a written group only
-WRITE state                              while the sequencer waits in WRITE
+5: query NaN test of the east lane       killed by the corners group, whose queries are 0x5F and
+compares against 0x5F                    0xDF and whose keys and values are every code one bit
+                                         away from NaN
+8, 9: ring snapshot copy of CYCLES       equivalent within the specification. The ring probe
+taken on every cycle of a request; 9     asserts that the snapshot data holds in every ring_clk
+holds the snapshot acknowledge at 0 in   cycle of a request (455 request cycles in the two runs).
+that copy                                With rst_n held 12 cycles instead of the minimum 64, the
+                                         assertion fails on the unchanged RTL
+94: bit 17 of GROUPS stuck at 0          killed on the RTL by the carry run. A hand-made copy of
+                                         the mutant reads GROUPS 0x00000000 after the second
+                                         group where 0x00020000 is expected. It stays a survivor
+                                         of the mutant check, where the preset cannot be applied
+96: accumulate enable stuck high in      equivalent. The tile probe asserts that the first ACC
+one tile row                             after a LOAD carries shift code 63, which clears the
+                                         accumulator, and that drain ops carry zero p and shift
+                                         and never follow a LOAD without that ACC (800 first ACC
+                                         ops and 21,472 drain ops in the two runs)
+105: done pulse not qualified by the     equivalent. The sequencer probe asserts that
+WRITE state                              group_written rises only in the WRITE state (20 group
+                                         writes in the two runs)
 ======================================== =========================================================
 
-The whole sign-off run of the top on A13 (runs/top_signoff.rst) passed both
-bars with survivors 9, 94, 96 and 105. Survivor 9 holds the snapshot
-acknowledge at 0 in the copy of CYCLES, which takes the copy on every cycle of
-a request as survivor 8 does, and has the same answer.
-
-The answers for 8, 9, 96 and 105 rest on reading the RTL, not on a proof. The
-mutant check was not run again after the new corners group, so survivor 5 is
-shown killed by a run of that group on a hand-made copy of the mutant only.
+Each assertion was seen to fail on a copy of the bench with a wrong
+expectation (the WRITE state replaced by DRAIN, the request inverted, shift
+code 62 in place of 63). Hand-made copies of mutants 9, 96 (in every tile row)
+and 105 pass both probe runs, as equivalent mutants must. These copies and the
+preset are no proof of equivalence, and the mutant check still counts the
+four survivors against its bars, which both pass.
 
 3 Tile
 ======
