@@ -93,3 +93,15 @@ reason = "flops are swapped for scan flops and stitched by location after the fi
 # -----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# -----------------------------------------------------------------------------
+# Benches of the tile alone
+# -----------------------------------------------------------------------------
+# The PE clock gate enables are checked on the tile alone, through probes
+# bound to the clock gate cell, because the array's bench must not reach
+# inside the design. The bench counts for coverage and mutants, not at a
+# release.
+[[extra_bench]]
+top      = "attn_tile_gate_tb"
+files    = ["tests/attn_tile_gate_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
