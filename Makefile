@@ -195,21 +195,76 @@ $(TOP_VIEWS): $(call top_stage,9_finish) $(call sum,attn_array,flow/scripts/view
 	VIEW=$(VIEW) $(attn_array_RUN) flow/scripts/views.tcl > $(BUILD)/attn_array/logs/views_$(VIEW).log 2>&1 || \
 	  (tail -20 $(BUILD)/attn_array/logs/views_$(VIEW).log; exit 1)
 
+# Constraints of each level, mode and corner for chip integration. The port
+# budgets of constraints/ refer to the register nearest the mean clock
+# arrival, which only a session on the final database can find, so one
+# session per level and mode writes them with that arrival as a number, and
+# the figures of the original constraints beside them.
+HANDOFF_SDC     ?= $(BUILD)/handoff_sdc
+HANDOFF_MODES    = func shift
+HANDOFF_CORNERS  = ss ff
+
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC)/$(1).$(mode).$(corner).sdc))
+
+define handoff_sdc_rule
+$(HANDOFF_SDC)/$(1).%.ss.sdc $(HANDOFF_SDC)/$(1).%.ff.sdc $(HANDOFF_SDC)/$(1).%.slack: \
+  $(BUILD)/$(1)/9_finish.odb constraints/$(1).%.sdc flow/scripts/handoff_sdc.tcl $(COMMON) $(2)
+	@mkdir -p $$(@D)
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) MODE=$$* SDC=constraints/$(1).$$*.sdc OUT=$$(@D) \
+	  $$(PNR) flow/scripts/handoff_sdc.tcl > $$(@D)/$(1).$$*.log 2>&1 || (tail -20 $$(@D)/$(1).$$*.log; exit 1)
+endef
+
+$(eval $(call handoff_sdc_rule,attn_tile,))
+$(eval $(call handoff_sdc_rule,attn_array,$(TILE_VIEWS)))
+
 # Everything that chip integration takes, in one folder with a list of
 # checksums: the top's GDS (the tile inside), abstract, timing views at the
-# three corners, routed netlist, parasitics and the constraints of each mode,
-# and the tile's views for a flat look inside.
-HANDOFF = $(BUILD)/handoff
+# three corners, routed netlist, parasitics and the constraints of each mode
+# and corner, and the tile's views for a flat look inside.
+HANDOFF ?= $(BUILD)/handoff
 
-handoff: top-gds $(TOP_VIEWS) $(TILE_VIEWS)
+handoff_list = find . -type f ! -name SHA256SUMS | sed 's|^\./||' | LC_ALL=C sort
+
+handoff: top-gds $(TOP_VIEWS) $(TILE_VIEWS) $(call handoff_sdcs,attn_array) $(call handoff_sdcs,attn_tile)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/attn_array $(HANDOFF)/attn_tile
 	cp $(BUILD)/attn_array/final/attn_array.gds $(BUILD)/attn_array/final/attn_array.v \
 	  $(BUILD)/attn_array/final/attn_array.spef $(TOP_VIEWS) \
-	  constraints/attn_array.func.sdc constraints/attn_array.shift.sdc $(HANDOFF)/attn_array/
+	  $(call handoff_sdcs,attn_array) $(HANDOFF)/attn_array/
 	cp $(BUILD)/attn_tile/final/attn_tile.gds $(BUILD)/attn_tile/final/attn_tile.v \
 	  $(BUILD)/attn_tile/final/attn_tile.spef $(TILE_VIEWS) \
-	  constraints/attn_tile.func.sdc constraints/attn_tile.shift.sdc $(HANDOFF)/attn_tile/
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	  $(call handoff_sdcs,attn_tile) $(HANDOFF)/attn_tile/
+	cd $(HANDOFF) && $(handoff_list) | xargs sha256sum > SHA256SUMS
+
+# The hand-off read back as integration would, from its own files and the
+# kit alone: the checksums, each level's slack in every mode and corner in
+# the open timer against the figures of the flow, and the top's abstract and
+# timing views against each other in a wrapper.
+HANDOFF_CHECK     ?= $(BUILD)/handoff_check
+HANDOFF_TOLERANCE  = 1.0
+STA               ?= sta
+
+.PHONY: handoff-check
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK)
+	cd $(HANDOFF) && sha256sum --quiet --strict -c SHA256SUMS
+	cd $(HANDOFF) && $(handoff_list) > $(abspath $(HANDOFF_CHECK))/files.txt
+	cut -c67- $(HANDOFF)/SHA256SUMS | LC_ALL=C sort | diff - $(HANDOFF_CHECK)/files.txt
+	@status=0; \
+	for level in attn_tile attn_array; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_CHECK)/$$level.$$mode.$$corner.log; \
+	  LEVEL=$$level MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF) REFERENCE=$(HANDOFF_SDC)/$$level.$$mode.slack \
+	    FLOW_REPORT=$(BUILD)/$$level/reports/9_finish.rpt TOLERANCE=$(HANDOFF_TOLERANCE) \
+	    $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/check_handoff.tcl > $$log 2>&1 || status=1; \
+	  grep -q '^PASS: ' $$log || status=1; \
+	  if grep -q '^Hand-off read-back' $$log; then sed -n '/^Hand-off read-back/,$$p' $$log; else tail -5 $$log; fi; \
+	done; done; done; \
+	log=$(HANDOFF_CHECK)/views.log; \
+	HANDOFF=$(HANDOFF) WORK=$(HANDOFF_CHECK) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
+	  scripts/check_views.tcl > $$log 2>&1 || status=1; \
+	grep -q '^PASS: ' $$log || status=1; \
+	grep -v '^\[INFO' $$log; echo "warnings: $$(grep -c WARNING $$log)"; \
+	exit $$status
 
 # =============================================================================
 # Pictures

@@ -1,0 +1,203 @@
+# =============================================================================
+# check_handoff.tcl : hand-off constraints time as in the flow
+# =============================================================================
+
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+proc need {path} {
+  if {![file readable $path]} {
+    fail "missing $path"
+  }
+  return $path
+}
+
+foreach name {LEVEL MODE CORNER HANDOFF PLATFORM_DIR REFERENCE TOLERANCE} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  }
+}
+set level     $::env(LEVEL)
+set mode      $::env(MODE)
+set corner    $::env(CORNER)
+set handoff   $::env(HANDOFF)
+set platform  $::env(PLATFORM_DIR)
+set tolerance $::env(TOLERANCE)
+
+# =============================================================================
+# Libraries of the corner
+# =============================================================================
+
+if {$corner ni {ss ff}} {
+  fail "no corner $corner"
+}
+set code [string toupper $corner]
+foreach vt {LVT SLVT RVT} {
+  foreach {group issue} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty [need $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_$issue.lib.gz]
+  }
+  read_liberty [need $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib]
+}
+
+# The top holds the SRAM, whose model is typical only, and the tile's view
+# of the corner.
+if {$level eq "attn_array"} {
+  set view [dict get {ss slow ff fast} $corner]
+  read_liberty [need $platform/lib/NLDM/fakeram_256x64.lib]
+  read_liberty [need $handoff/attn_tile/attn_tile_$view.lib]
+}
+
+# =============================================================================
+# Netlist, constraints and parasitics of the hand-off
+# =============================================================================
+
+read_verilog [need $handoff/$level/$level.v]
+if {[catch {link_design $level} result] || $result eq "0"} {
+  fail "$level does not link"
+}
+
+set sdc [need $handoff/$level/$level.$mode.$corner.sdc]
+set file [open $sdc]
+set number 0
+while {[gets $file line] >= 0} {
+  incr number
+  if {[regexp {^\s*source\M|mean_clock_arrival|at_mean_arrival} $line]} {
+    fail "$sdc line $number refers outside the file: $line"
+  }
+}
+close $file
+
+# A constraint whose object is not found is only a warning, and the
+# constraint is dropped, so every message of the read fails the check.
+set result [with_output_to_variable text [list read_sdc $sdc]]
+set text [string trim "$text\n$result"]
+if {$text ne ""} {
+  fail "read_sdc $sdc reported:\n$text"
+}
+
+read_spef [need $handoff/$level/$level.spef]
+
+# =============================================================================
+# Reference figures
+# =============================================================================
+
+# The flow's session that wrote the constraints gives setup and hold at
+# each corner, over all paths, from the inputs and to the outputs, one line
+# each (check, mode, corner, paths, slack in ps or none).
+set expected [dict create]
+set file [open [need $::env(REFERENCE)]]
+while {[gets $file line] >= 0} {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 5 || [lindex $line 1] ne $mode} {
+    fail "$::env(REFERENCE): unparsed line: $line"
+  }
+  lassign $line check line_mode line_corner paths value
+  if {$value ne "none" && ![string is double -strict $value]} {
+    fail "$::env(REFERENCE): unparsed line: $line"
+  }
+  if {$line_corner eq $corner} {
+    dict set expected $check,$paths [list $value writer]
+  }
+}
+close $file
+
+# In functional mode the finish stage's report gives setup at SS and hold at
+# both corners, rounded to 0.1 ps.
+if {$mode eq "func"} {
+  if {![info exists ::env(FLOW_REPORT)]} {
+    fail "FLOW_REPORT is not set"
+  }
+  set reported [dict create]
+  set file [open [need $::env(FLOW_REPORT)]]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s+(-?[0-9]+\.[0-9]+) ps$} $line -> key value]} {
+      dict set reported $key $value
+    }
+  }
+  close $file
+  foreach {key check key_corner} {setup_wns setup ss hold_wns_ss hold ss hold_wns_ff hold ff} {
+    if {![dict exists $reported $key]} {
+      fail "$::env(FLOW_REPORT): no $key figure"
+    }
+    if {$key_corner eq $corner} {
+      dict set expected $check,report [list [dict get $reported $key] "finish report"]
+    }
+  }
+}
+
+# =============================================================================
+# Comparison
+# =============================================================================
+
+# Setup WNS and hold slack over all paths must agree. The worst paths from
+# the inputs and to the outputs are shown beside them, since the hand-off
+# times a port budget against a number where the flow credits the clock path
+# that the port's reference register shares with the launch register.
+
+# Worst slack of the paths that the arguments select, or none
+proc worst {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return none
+  }
+  return $worst
+}
+
+puts ""
+puts "Hand-off read-back of $level, $mode mode, $code corner, tolerance $tolerance ps"
+puts ""
+puts [format "%-6s %-8s %12s %12s %10s  %s" check paths "read (ps)" "flow (ps)" diff source]
+
+set failures 0
+foreach {check side} {setup max hold min} {
+  set all [worst_slack -$side]
+  if {![string is double -strict $all] || abs($all) > 1e6} {
+    fail "$check: no timed path ($all)"
+  }
+  set read [dict create \
+    all     $all \
+    report  $all \
+    inputs  [worst -path_delay $side -from [all_inputs]] \
+    outputs [worst -path_delay $side -to [all_outputs]]]
+
+  foreach paths {all report inputs outputs} {
+    if {![dict exists $expected $check,$paths]} {
+      if {$paths eq "report"} {
+        continue
+      }
+      fail "$check, $paths: no reference figure"
+    }
+    lassign [dict get $expected $check,$paths] value source
+    set slack [dict get $read $paths]
+    set label [expr {$paths eq "report" ? "all" : $paths}]
+    if {$value eq "none" || $slack eq "none"} {
+      puts [format "%-6s %-8s %12s %12s %10s  %s  (shown only)" $check $label $slack $value "" $source]
+      continue
+    }
+    set diff [expr {$slack - $value}]
+    set verdict ""
+    if {$label ne "all"} {
+      set verdict "  (shown only)"
+    } elseif {abs($diff) > $tolerance} {
+      set verdict "  beyond tolerance"
+      incr failures
+    }
+    puts [format "%-6s %-8s %12.4f %12.4f %10.4f  %s%s" $check $label $slack $value $diff $source $verdict]
+  }
+}
+
+puts ""
+if {$failures} {
+  fail "$failures figures differ from the flow by more than $tolerance ps"
+}
+puts "PASS: $level $mode $code"
