@@ -90,13 +90,17 @@ set strap_m7_width       0.544
 set strap_m7_spacing     0.544
 set strap_m7_pitch       10.800
 set strap_m7_offset      2.000
-set strap_m8_width       1.600
-set strap_m8_spacing     1.600
-set strap_m8_pitch       21.600
+# No signal routes above M7, so the M8 and M9 mesh covers most of both
+# layers, in straps near the grid builder's 2 um limit. With 21.6 and 25 um
+# pitches and straps of 1.6 um the bump model of the IR run dropped 2.3% on
+# VDD and 2.9% on VSS at the SRAMs (run A14), against 1.5% allowed.
+set strap_m8_width       1.700
+set strap_m8_spacing     1.000
+set strap_m8_pitch       5.400
 set strap_m8_offset      4.000
-set strap_m9_width       1.600
-set strap_m9_spacing     1.600
-set strap_m9_pitch       25.000
+set strap_m9_width       2.000
+set strap_m9_spacing     1.125
+set strap_m9_pitch       6.250
 set strap_m9_offset      4.000
 set cut_pitch_m6_m7      0.078
 set cut_pitch_m8_m9      0.114
@@ -177,9 +181,9 @@ set route_adjustments    {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # route (runs A10 and A11).
 set repair_design_on_placement 1
 
-# Shift-mode hold is repaired as well, under the shift constraints: the first
-# whole sign-off (A11) found scan_in[36] to the ring chain's first flop
-# 10.5 ps short in shift mode.
+# The routing stage times the shift mode beside the functional one, so that
+# shift-mode hold is repaired too: the first whole sign-off (A11) found
+# scan_in[36] to the ring chain's first flop 10.5 ps short in shift mode.
 set shift_hold_sdc       constraints/attn_array.shift.sdc
 set route_wns_floor      -25
 set route_seed           0
