@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. bench_mutants.rst : first coverage and mutant run of the bench
+.. bench_mutants.rst : coverage and mutant runs of the benches
 .. ===========================================================================
 
-=============================
-First Coverage and Mutant Run
-=============================
+========================
+Coverage and Mutant Runs
+========================
 
 1 Runs
 ======
@@ -123,22 +123,66 @@ four survivors against its bars, which both pass.
 The same checks of the tile, with the mutants drawn in the tile's modules and
 the top's bench running all sixteen copies, took 3.5 minutes. Coverage and
 both mutant bars passed with seven survivors, all in the tile's reset and
-clock gate enable, as the following table gives.
+clock gate enables. None of them changes an output of the array, so the top's
+bench cannot catch them.
+
+A bench of the tile alone (``attn_tile_gate_tb``) now answers them. It drives
+the two rows with independent ops in the spine's phases (LOADs back to back,
+ACCs with gaps, drain ops at least four cycles apart) and applies about seven
+resets of 64 to 104 cycles in mid-traffic in each run. Ops run on for two
+cycles of rst_n low and rows for four, as the north entry delivers them.
+Probes bound to the clock gate cell compare each PE's gate enable in every
+cycle with the enable that the row's ops imply. The gate must be open during
+reset, in the two cycles after the pin register for ACC and DSHIFT and in the
+second of them for a LOAD with hop count 0, and closed in every other cycle.
+Each gate must follow exactly one row, eight gates a row. The bench also
+checks key_out_valid, value_out_valid, score_out_valid and the broadcast word
+against the tile contract (plan, section 3.2), with whatever is in flight
+discarded by the reset. It runs with three seeds as an extra bench of the
+tile's sign-off, which counts for coverage and mutants but not at a release.
+Gate-level simulation does not run it.
+
+The function checks of the tile with this bench (design, bench, coverage and
+mutants) took 7.4 minutes and passed. Every former survivor was caught, as
+the following table gives.
 
 ======================================== =========================================================
 Survivor                                 Answer
 ======================================== =========================================================
-18, 96, 106: a PE clock gate enable      no test: the gate only saves power. An open gate clocks
-held open, by its OR term or by the      registers whose next value, with zero p and no shift,
-tile reset as the gate sees it           equals their value
-91, 94, 102: the tile's registered       no test: while rst_n is low the spine sends only NOP ops
-reset lost, or a valid flag left set     and invalid rows, which flush every op and valid register
-at reset                                 of the tile within three cycles, so the tile's own reset
-                                         changes no output in a reset of the minimum length
-98: the value valid flag stuck high      no test: the flag only passes to value_out_valid, which
-                                         the spine does not read; ACC ops carry the timing
+18: the row 1 clock gate enable held     caught by the gate bench: the eight gates of row 1
+open by its OR term                      follow neither row's expected enable after reset
+96: the tile reset inverted as the       caught by the gate bench: every gate is closed in reset
+clock gates see it                       and open outside it
+106: the tile reset lost from the row 0  caught by the gate bench: the row 0 gates stay closed
+gate enable                              during reset, which must open them
+91: the row 0 accumulate stage set at    caught by the gate bench: the row 0 gates open in the
+reset                                    first cycle after reset with no op in flight
+94: the value valid flag held in reset   caught by the valid flag check: value_out_valid stays
+                                         low after reset
+102: the tile's registered reset lost    caught by both checks: rows and ops that arrive during
+                                         reset reach key_out_valid, score_out_valid and
+                                         bcast_out, and the gates close in reset
+98: the value valid flag stuck high      caught by the valid flag check: value_out_valid is high
+                                         with no value row
 ======================================== =========================================================
 
-Survivor 98 shows that the value valid flags serve no function in the array
-as built. They stay as ports of the tile because the plan gives each key and
-value hop its valid flag.
+The mutant bars of the tile before and after the gate bench are given in the
+following table.
+
+============== ============================ =====================
+Bar            Before (top's bench alone)   After
+============== ============================ =====================
+all modules    29 of 30 (96.7%)             30 of 30 (100%)
+control logic  14 of 20 (70.0%)             20 of 20 (100%)
+============== ============================ =====================
+
+At a release only the top's bench counts, and the bars stand at 96.7% and
+70.0%, the second exactly at its limit. The earlier reading of 91, 94 and 102
+did not hold. The north entry's delay lines have no reset, so a row accepted
+in the first cycle of rst_n low reaches the tiles of ranks 2 to 4 during their
+reset, and mutant 94 holds the value valid flag clear rather than set. The
+expected enables and the reset windows of the bench rest on the tile's pin
+register for rst_n, which the tile contract of the plan does not list. The
+value valid flags are still not read anywhere in the array. They stay as
+ports of the tile because the plan gives each key and value hop its valid
+flag.
