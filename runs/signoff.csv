@@ -1,19 +1,19 @@
 name,figure,value
 attn_array,bench_group_cycles,1247
 attn_array,bench_last_beat_cycles,1471
-attn_array,cell_area_um2,7779.04
+attn_array,cell_area_um2,7743.39
 attn_array,core_area_um2,96039.3
 attn_array,die_area_um2,97753.9
 attn_array,excepted_endpoints,404
 attn_array,exceptions,10
-attn_array,hold_slack_ns,0.009246
+attn_array,hold_slack_ns,0.00516
 attn_array,max_delays_ns,1.176
 attn_array,period_ns,1.176
-attn_array,power_mw,143.633
-attn_array,setup_slack_ns,0.037421
+attn_array,power_mw,143.44
+attn_array,setup_slack_ns,0.050477
 attn_array,synth_cells,33508
 attn_array,timed_endpoints,51510
-attn_array,wire_length_um,285168
+attn_array,wire_length_um,284106
 attn_tile,bench_group_cycles,1247
 attn_tile,bench_last_beat_cycles,1471
 attn_tile,cell_area_um2,2881.23
