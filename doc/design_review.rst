@@ -49,7 +49,7 @@ following table. Bench runs are named by their ``+test`` argument.
        registers (section 3.2).
      - review, with one nonzero key row and value row checked in each PE of
        both tile rows and both sides: passes. Flat timing of the hop paths
-       on the routed array (runs T6 and A13): passes, +26.7 ps at SS.
+       on the routed array (runs T6 and A15): passes, +38.2 ps at SS.
    * - R2
      - The north strip registers, clocked from the bare trunk, arrive about
        50 ps after the tap while the tile flops arrive about 250 ps after it.
@@ -61,9 +61,9 @@ following table. Bench runs are named by their ``+test`` argument.
        below the same tap, as the spine and the SRAMs do (section 9).
      - Insertion and skew script at both corners, the clocks check of
        sign-off, and hold of the entry-to-tile paths in flat timing. The
-       own checks pass on runs T6 and A13 (skew 22.7 ps at SS, flat hold
-       +10.4 ps at FF), and the clocks check of the top's whole run on A13
-       passes (port skew 11.3 ps at SS against 58.8 ps).
+       own checks pass on runs T6 and A15 (skew 25.6 ps at SS, flat hold
+       +10.4 ps at FF), and the clocks check of the top's whole run on A15
+       passes (port skew 11.6 ps at SS against 58.8 ps).
    * - R3
      - Taps at about 58, 135, 212 and 289 um along a repeated linear trunk
        (0.32 to 0.42 ps/um at the slow corner) spread the tile clock pins by
@@ -74,7 +74,7 @@ following table. Bench runs are named by their ``+test`` argument.
        ones. Skew is split into 20 ps at the taps, 40 ps in the tile, 30 ps in
        the local trees and 10 ps of margin (section 9).
      - Insertion and skew script, flat from the clk pin, at both corners:
-       passes on runs T6 and A13, 395.4 ps and 22.7 ps at SS.
+       passes on runs T6 and A15, 402.0 ps and 25.6 ps at SS.
    * - R4
      - Sixteen tiles of about 3,090 um2 of cells, the cells of the spine and
        both SRAMs take about 52,900 um2, while the tiles, spine, strip and
@@ -86,7 +86,7 @@ following table. Bench runs are named by their ``+test`` argument.
        with halos and the channels), which sizes the spine at about 38 um. The flat figure is
        reported as derived only (section 7.3).
      - Utilization script on the placed tile and top, in CI: passes, 57.4%
-       and 53.6% (runs T6 and A13).
+       and 53.6% (runs T6 and A15).
    * - R5
      - Beat 7 of slot 3 is accepted in cycle t - 1 and seq_start for slot 3
        in cycle t. The fill read wins over the pending writes and takes the
@@ -131,7 +131,7 @@ following table. Bench runs are named by their ``+test`` argument.
      - Cell count by module from the first synthesis, and the size check of
        sign-off. The first synthesis gave 4,824 cells for the FIFO
        (section 6.1); the size check passes at the tile and at the top
-       (33,501 counted cells of A13 against 51,000).
+       (33,501 counted cells of A15 against 51,000).
    * - R9
      - Starting the drain at the last key leaves the last p.v products
        unadded in the outer south PEs, since they trail by the FIFO lag, the
@@ -158,9 +158,9 @@ following table. Bench runs are named by their ``+test`` argument.
      - corners, with each score below -20. reset_both, with both resets in
        each cycle of a crossing transfer. Scan shift simulation with the
        query slots unchanged, and the review run on the routed netlist in
-       gate-level simulation: fails on A12, passes on A13. Insertion and
-       skew script. The ir check of the top on A13: 1.42% VDD, 1.07% VSS
-       against 1.5%. All pass.
+       gate-level simulation: fails on A12, passes on A13 and A15.
+       Insertion and skew script. The ir check of the top on A15, fed from
+       the bumps (finding I5): 0.96% VDD, 0.73% VSS against 1.5%. All pass.
    * - S1
      - The drop run of the top had no stated current for the sixteen tiles.
        A tile enters the top as an extracted timing view, which carries no
@@ -171,8 +171,8 @@ following table. Bench runs are named by their ``+test`` argument.
        workload at its M6 supply pins, and fails if any tile has none
        (section 10).
      - The ir check of the top. Sign-off applies to each copy of a hardened
-       block the power of its own run: on A13 each tile carries 6.57 mW
-       (117.9 mW of the 143.6 mW), and the drop is 1.42% VDD and 1.07% VSS
+       block the power of its own run: on A15 each tile carries 6.57 mW
+       (105.1 mW of the 143.4 mW), and the drop is 0.96% VDD and 0.73% VSS
        against 1.5%. Sign-off falls back to Liberty power with a note alone
        if the tile's run read another GDS, so the own check
        ``make tile-run-current`` fails the build before the top's run in that
@@ -189,3 +189,75 @@ following table. Bench runs are named by their ``+test`` argument.
        in natural element order before they enter the output buffer
        (section 4).
      - review and workload, checked bit-exact: pass.
+
+3 Findings on the Implementation
+================================
+
+A review of the implementation after both levels first passed sign-off
+(tile T6, top A13) found the faults of the following table. Each was fixed
+at its cause, and runs/closure.rst records the runs with the figures before
+and after. Runs of the top after A13 are A14 (routing stage changed) and A15
+(mesh changed); the clean sign-off run is section 7 of that record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The top's configuration listed u_seq.bcast_launch and u_seq.south_stage
+       (112 bits) under ``[[retimed]]``, though synthesis moves no register.
+       226 compare points of the register check then rested on random runs.
+     - minor
+     - The entry is gone. The register check on A11's netlist still fails
+       these 112 bits (its head word differs for a read pointer past entry
+       23), while every netlist of today's flow passes in full. Synthesis
+       runs with ``-provable``, which leaves today's netlists bit-identical.
+     - rtl check alone on A11 (fails), A13, a synthesis of A11's RTL and a
+       black-box synthesis (all pass, no point unproved); rtl check of the
+       clean sign-off run.
+   * - I2
+     - The top's routing stage repaired hold a second time with the case
+       analysis on scan_en lifted under the functional constraints, which
+       also padded scan enable's own paths.
+     - minor
+     - The shift constraints are a second timing mode beside the functional
+       one in the routing stage, at both corners, so that each repair sees
+       both modes. Reading them in place of the functional ones for the
+       hold repair was tried and cost 37.7 ps of functional setup.
+     - ``make hold-buffers``: 9,764 hold buffers on A13 (7 on scan enable's
+       paths), 9,532 on A14 (none). Shift-mode hold in the clean sign-off
+       run.
+   * - I3
+     - Eleven mutant survivors were answered by reading alone (top 8, 9,
+       94, 96, 105; tile 18, 91, 94, 96, 102, 106), and the reading of tile
+       91, 94 and 102 was wrong.
+     - minor
+     - A bench of the tile alone checks every PE clock gate enable against
+       the ops of its row, and the valid flags and broadcast word through
+       resets. A probe bench of the top presets the group counter below the
+       bit-17 carry and asserts the invariants behind 8, 9, 96 and 105.
+     - Mutant check of the tile: 30 of 30 and 20 of 20, no survivor. Top:
+       94 killed by the carry run on the RTL; 8, 9, 96 and 105 equivalent
+       under the probes' assertions (runs/bench_mutants.rst).
+   * - I4
+     - The plan sized the tile at 26,000 cells, against 18,211 synthesized
+       (20,741 placed) with ROWS at the top of its range.
+     - minor
+     - Section 6 gives the measured size and what the estimate assumed.
+     - Synthesis of the tile; placed cells of the clean sign-off run.
+   * - I5
+     - The IR run of the top fed each rail over the whole length of its M9
+       straps, not from the bumps of section 10, so the 1.42% of A13 did
+       not test the bump model. With the bumps, the mesh of A14 dropped
+       2.32% on VDD and 2.87% on VSS at the SRAMs, against 1.5%.
+     - serious
+     - The IR run takes the bumps as feed points (scripts/bump_sources.py),
+       and the M8 and M9 mesh has straps of 1.7 and 2.0 um at 5.4 and
+       6.25 um pitch.
+     - ir check with the bumps: 0.96% VDD and 0.73% VSS on A15; ir check of
+       the clean sign-off run.

@@ -17,7 +17,7 @@ ring clock ``ring_clk`` at 100 MHz, which is asynchronous to it, and has two
 modes, functional and scan shift. Signals are routed on M1 to M7, and M8 and
 M9 carry the power mesh and the supply pins.
 
-Every figure here belongs to tile run T6 with top run A13, the layout that
+Every figure here belongs to tile run T6 with top run A15, the layout that
 passed sign-off at both levels, and each table names the check that gave it.
 The ports, transfers and registers are specified in the Attention Array
 Interface.
@@ -43,8 +43,9 @@ attn_array/attn_array_fast.lib     timing model at FF
 attn_array/attn_array.v            routed netlist, fill and tap cells left
                                    out
 attn_array/attn_array.spef         parasitics of the top level's own nets
-attn_array/attn_array.func.sdc     constraints of the functional mode
-attn_array/attn_array.shift.sdc    constraints of the scan shift mode
+attn_array/attn_array.MODE.CORNER  constraints of each mode (func, shift)
+.sdc                               at SS and FF (ss, ff), with each port
+                                   budget's reference arrival as a number
 attn_tile/                         the same views of the tile, for a flat
                                    look inside the macro
 ================================== ===========================================
@@ -68,15 +69,15 @@ value, where the 5% derates cancel, and skew is the spread of those arrivals.
 ======== ======= ========== =========== ========== ==========
 Clock    Corner  Min (ps)   Mean (ps)   Max (ps)   Skew (ps)
 ======== ======= ========== =========== ========== ==========
-clk      SS      346.3      356.3       368.9      22.7
-clk      TT      262.5      271.2       279.2      16.6
-clk      FF      215.7      223.8       230.4      14.7
-ring_clk SS      65.3       66.2        66.8       1.5
-ring_clk TT      47.2       48.1        48.7       1.5
-ring_clk FF      37.3       38.3        38.9       1.6
+clk      SS      349.9      361.3       375.5      25.6
+clk      TT      265.3      275.0       285.6      20.3
+clk      FF      217.8      226.8       235.3      17.5
+ring_clk SS      64.6       65.4        66.1       1.5
+ring_clk TT      46.7       47.6        48.2       1.5
+ring_clk FF      37.0       37.9        38.5       1.6
 ======== ======= ========== =========== ========== ==========
 
-These figures come from ``make clock-tree`` on T6 with A13, and the datasheet
+These figures come from ``make clock-tree`` on T6 with A15, and the datasheet
 Loop Slack and Clock Insertion (section 4) gives them with their limits. The
 latency at the SRAM clock pins takes the pin load of the SRAM's typical-only
 model.
@@ -84,17 +85,17 @@ model.
 The port budgets of section 4 count from the mean clock arrival at the top
 level's own registers. The constraints name as the reference of every port
 delay the register whose arrival lies nearest that mean, and the clock check
-of sign-off on A13 measured the mean and the spread of the port registers
+of sign-off on A15 measured the mean and the spread of the port registers
 around it as the following table gives. That check counts the top level's
 registers alone, with the tiles as timing models, and its mean at SS lies
-5.5 ps above the flat mean of every flip-flop.
+4.3 ps above the flat mean of every flip-flop.
 
 ======= ================== ==================================== ==========
 Corner  Mean arrival (ps)  Farthest port register from it (ps)  Limit (ps)
 ======= ================== ==================================== ==========
-SS      361.8              11.3                                 58.8
-TT      276.8              9.9                                  58.8
-FF      229.5              9.0                                  58.8
+SS      365.6              11.6                                 58.8
+TT      279.5              9.8                                  58.8
+FF      231.5              8.9                                  58.8
 ======= ================== ==================================== ==========
 
 The core's shared buffer and writeback unit exchange the key, value, query and
@@ -166,8 +167,8 @@ given pitch.
 ====== =========== ========== ============ ============ ====================================
 Layer  Direction   Width (um) Spacing (um) Pitch (um)   Use
 ====== =========== ========== ============ ============ ====================================
-M9     vertical    1.600      1.600        25.0         mesh and supply pins, 26 of each rail
-M8     horizontal  1.600      1.600        21.6         mesh
+M9     vertical    2.000      1.125        6.25         mesh and supply pins, 102 VDD, 103 VSS
+M8     horizontal  1.700      1.000        5.4          mesh
 M7     vertical    0.544      0.544        10.8         straps over the tiles and the spine,
                                                         joined to the tiles' M6 supply pins
 M6     horizontal  0.288      0.096        5.4          straps over the spine, the north
@@ -186,8 +187,8 @@ Sixteen tiles       105.1        6.57 mW each, the tile's own run (T6)
 Two SRAMs           12.8         estimate, 2.4 mW each from the typical-only
                                  model plus the 4 mW that the specification
                                  sets
-Top level's cells   25.7         run A13
-Block               143.6        run A13
+Top level's cells   25.5         run A15
+Block               143.4        run A15
 =================== ============ ==========================================
 
 The static drop of each level and its share of the 2% that the specification
@@ -198,16 +199,18 @@ add, since the tile's grid hangs from the top's.
 Level    VDD         VSS         Limit      Run
 ======== =========== =========== ========== =====================
 Tile     0.19%       0.19%       0.5%       tile sign-off, T6
-Top      1.42%       1.07%       1.5%       top sign-off, A13
-Sum      1.61%       1.26%       2%
+Top      0.96%       0.73%       1.5%       top sign-off, A15
+Sum      1.15%       0.92%       2%
 ======== =========== =========== ========== =====================
 
-The drop runs fed each rail over the whole length of its supply pins, the 26
-M9 straps of the top 25 um apart and the 13 M6 pins of the tile, at 0.7 V. The
-plan's bump model, bumps 50 um apart under 16 um pads (the plan, section 10),
-was not run, so the drop at the chip's bumps is not known. The worst drop of
-the top lies at the query SRAM (u_query_buf.u_sram.u_ram), whose current is an
-estimate.
+The top's drop run feeds each rail from bumps on M9, as the plan (section 10)
+sets them: each rail's bumps 50 um apart in x and y, the VSS rows 25 um above
+the VDD rows, 39 VDD and 36 VSS bumps, each modelled by points along the M9
+straps of its net under a 16 um pad (scripts/bump_sources.py writes them into
+the sign-off configuration). The chip's bump map must be at least as dense
+over the block. The tile is fed over its 13 M6 supply pins. Both runs are
+static, at 0.7 V. The worst drop of the top lies at the query SRAM
+(u_query_buf.u_sram.u_ram), whose current is an estimate.
 
 6 Resets and Modes
 ==================
@@ -233,10 +236,10 @@ rst_n must therefore be low from the cycle in which scan_en falls, for at
 least 64 clk cycles, and ring_rst_n for at least 8 ring_clk cycles, before any
 transfer. The SRAMs stay disabled while the rst_n pin is low, so the query
 slots loaded before the shift survive it (the review run of the testbench on
-the routed netlist of A13).
+the routed netlist of A15).
 
 The 37 scan chains are listed in the following table, with their lengths from
-the scan stitch reports of T6 and A13. No chain mixes clocks.
+the scan stitch reports of T6 and A15. No chain mixes clocks.
 
 ========== ======================================= ========= ==========================
 Chains     Ports                                   Clock     Flip-flops
@@ -249,7 +252,7 @@ Chains     Ports                                   Clock     Flip-flops
 36         scan_in[36], scan_out[36]               ring_clk  183, the ring slice
 ========== ======================================= ========= ==========================
 
-A pattern through every chain was simulated on the routed netlists of A13
+A pattern through every chain was simulated on the routed netlists of A15
 (``make scan-shift``).
 
 The register ring passes through the block's slice, which registers every
@@ -287,7 +290,7 @@ of the SRAM paths in the views, the SRAM power and the drop near the SRAMs.
 The SRAM has no layout of its own. The merged GDS holds an empty cell of that
 name at each instance, and sign-off took it as a black box in DRC and LVS.
 Integration places the real memory's layout at the instances in the following
-table, from the final DEF of A13 (lower left corner, in um).
+table, from the final DEF of A15 (lower left corner, in um).
 
 ========================== ==================== ============
 Instance                   Place                Orientation
@@ -301,7 +304,9 @@ u_out_buf.u_sram.u_ram     (284.040, 2.160)     FN
 
 The following was not checked at either level:
 
-- the static drop with bumps, as section 5 gives, and any dynamic drop
+- any dynamic drop, and the drop with a bump map other than that of section 5
+- DRC outside the windows that the check drew (36 of 49 in the tile, 208 of
+  1,040 in the top)
 - current density and electromigration, which sign-off writes out but does not
   judge
 - crosstalk, since no signal-integrity analysis was run
@@ -310,8 +315,15 @@ The following was not checked at either level:
 - the real SRAM's timing, power and layout
 - metal density, since no metal fill is inserted
 - antenna rules, which the kit does not have
-- the 115,417 DRC markers of A13 in 14 rules that stock blocks of the kit also
+- the 187,716 DRC markers of A15 in 14 rules that stock blocks of the kit also
   break, which sign-off does not judge
 - fault coverage of the scan chains, since only shift was simulated
-- the views in the chip's own context, where the timing models, the abstract
-  and the hand-off constraints have not been read back
+- the views in the chip's own context. ``make handoff-check`` reads the
+  hand-off back in OpenSTA from its own files and the kit alone: the top
+  gives the flow's setup and hold within 1.0 ps in both modes at SS and FF,
+  and its abstract and three timing views link in a wrapper with all 1,765
+  signal pins. The tile's functional setup reads 6.2 ps at SS and 3.0 ps at
+  FF below the flow's, because a number cannot carry the clock path that an
+  output's launching register shares with the reference register, and its
+  shift-mode hold at SS 4.5 ps above, because OpenSTA drops the scan flops'
+  D checks with scan enable held high, so the check fails on the tile.

@@ -375,8 +375,8 @@ test enable of every clock gate.
 The tile synthesizes to 18,211 cells with ``ROWS`` = 2, the top of its range,
 and places as 20,741 cells once its clock tree and repair buffers are in (run
 T6). The top level's own logic synthesizes to 33,508 cells and places as
-51,555 (run A13). Placed counts leave out taps, fillers and macros. The block
-therefore holds 16 x 20,741 + 51,555 = 383,411 placed cells, against the
+51,223 (run A15). Placed counts leave out taps, fillers and macros. The block
+therefore holds 16 x 20,741 + 51,223 = 383,079 placed cells, against the
 specification's estimate of about 433,000 (sixteen tiles of 26,000 and 17,000
 of the spine's own). Every function of sections 2 and 3 is in these counts,
 and no cell was added to reach a size. The cells of each level are given in
@@ -387,8 +387,8 @@ report and the placed counts from its sign-off run.
 Level            Planned          Synthesized   Placed     Run
 ================ ================ ============= ========== =================
 Tile             26,000           18,211        20,741     T6
-Top, own cells   about 19,700     33,508        51,555     A13
-Block            about 435,700    324,884       383,411    T6 with A13
+Top, own cells   about 19,700     33,508        51,223     A15
+Block            about 435,700    324,884       383,079    T6 with A15
 ================ ================ ============= ========== =================
 
 The planned size of the tile is the measured 18,211 cells. The tile came in
@@ -602,7 +602,7 @@ Supply         VDD, VSS                                        M6
 
 Sections 7.1 to 7.3 derive the outline from the planning estimates. The
 layout took its outline from the synthesized netlists instead, as the
-following table gives for the runs that were signed off (tile T6, top A13).
+following table gives for the runs that were signed off (tile T6, top A15).
 The measured spine is twice the planned one, because the top's own logic came
 out at about 1.7 times the planned cells (section 6.1), and the tile is
 smaller, because its cells came out at 0.70 of the plan.
@@ -620,7 +620,7 @@ Channels between tiles      4 um               4.32 um, all twelve
 North strip, mid channel    6 um, 8 um         7.56 um, 8.10 um
 Top starting utilization    54%                53.6% (33,508 cells, 5,390.7 um2)
 Top placed utilization      not planned        66.7%
-Top final cell area         not planned        7,779.0 um2 (51,555 cells, 77.4%)
+Top final cell area         not planned        7,743.4 um2 (51,223 cells, 77.1%)
 =========================== ================== ======================================
 
 The starting utilizations are those of the floorplan checks, the placed one
@@ -733,6 +733,13 @@ Top    M8, M9        mesh
 The supply enters from bumps on M9. The bumps of each rail are 50 um apart,
 about 13 by 3 of each rail over the die, and each is modelled by source points
 on the M9 straps under a 16 um pad.
+
+No signal routes above M7 at the top, so the M8 and M9 mesh covers most of
+both layers: M8 straps of 1.7 um and M9 straps of 2.0 um, with a VDD and a
+VSS strap every 5.4 um on M8 and every 6.25 um on M9. A first mesh of 1.6 um
+straps at 21.6 and 25 um dropped 2.32% on VDD and 2.87% on VSS at the SRAMs
+under the bump model (run A14). The dense mesh drops 0.96% and 0.73% (run
+A15, sign-off from a clean checkout).
 
 The static drop of each rail is shared between the levels as the following
 table gives, and the two limits add up to the required 2%.

@@ -41,6 +41,8 @@ A10    attn_array GDS              +33.2     0        +4.0     0         0     7
 A11    attn_array GDS              +32.0     0        +7.8     0         0     7,748.7      top_first_route.rst
 A12    attn_array GDS              +43.7     0        +13.1    0         0     7,744.9      top_signoff.rst
 A13    attn_array GDS              +25.8     0        +12.1    0         0     7,779.0      top_signoff.rst
+A14    attn_array GDS              +25.1     0        +9.7     0         0     7,755.6      closure.rst
+A15    attn_array GDS              +40.5     0        +11.1    0         0     7,743.4      closure.rst
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 
 The hold figures are the unpadded port paths of an ideal clock and are not
@@ -66,6 +68,10 @@ layout came out of the working build at six threads and of a clean checkout
 at four (equal final DEF). Its DRC count is the router's and the deck's.
 A13 is A12 with both SRAMs disabled while the rst_n pin is low (33,508 cells
 from synthesis), the change that A12's gate-level simulation called for.
+A14 routes A13 again with the shift mode timed beside the functional one in
+the routing stage, and A15 runs the flow again from the grid stage with the
+dense M8 and M9 mesh; a clean checkout rebuilt A15 to the same final DEF and
+signed it off (runs/closure.rst).
 
 2 Netlists
 ==========
