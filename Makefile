@@ -195,19 +195,22 @@ $(TOP_VIEWS): $(call top_stage,9_finish) $(call sum,attn_array,flow/scripts/view
 	VIEW=$(VIEW) $(attn_array_RUN) flow/scripts/views.tcl > $(BUILD)/attn_array/logs/views_$(VIEW).log 2>&1 || \
 	  (tail -20 $(BUILD)/attn_array/logs/views_$(VIEW).log; exit 1)
 
-# Constraints of each level, mode and corner for chip integration. The port
-# budgets of constraints/ refer to the register nearest the mean clock
-# arrival, which only a session on the final database can find, so one
-# session per level and mode writes them with that arrival as a number, and
-# the figures of the original constraints beside them.
+# Constraints of each level and mode for chip integration. The port budgets
+# of constraints/ refer to the register nearest the mean clock arrival, which
+# only a session on the final database can find, so one session per level and
+# mode writes them with that register's clock pin named (LEVEL.MODE.sdc) and,
+# for a timer without reference pins, with its arrival as a number at each
+# corner (LEVEL.MODE.CORNER.sdc), and the figures of the original constraints
+# beside them.
 HANDOFF_SDC     ?= $(BUILD)/handoff_sdc
 HANDOFF_MODES    = func shift
 HANDOFF_CORNERS  = ss ff
 
-handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC)/$(1).$(mode).$(corner).sdc))
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(1).$(mode).sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC)/$(1).$(mode).$(corner).sdc))
 
 define handoff_sdc_rule
-$(HANDOFF_SDC)/$(1).%.ss.sdc $(HANDOFF_SDC)/$(1).%.ff.sdc $(HANDOFF_SDC)/$(1).%.slack: \
+$(HANDOFF_SDC)/$(1).%.sdc $(HANDOFF_SDC)/$(1).%.ss.sdc $(HANDOFF_SDC)/$(1).%.ff.sdc $(HANDOFF_SDC)/$(1).%.slack: \
   $(BUILD)/$(1)/9_finish.odb constraints/$(1).%.sdc flow/scripts/handoff_sdc.tcl $(COMMON) $(2)
 	@mkdir -p $$(@D)
 	LEVEL=$(1) RESULTS=$(BUILD)/$(1) MODE=$$* SDC=constraints/$(1).$$*.sdc OUT=$$(@D) \
@@ -236,14 +239,23 @@ handoff: top-gds $(TOP_VIEWS) $(TILE_VIEWS) $(call handoff_sdcs,attn_array) $(ca
 	cd $(HANDOFF) && $(handoff_list) | xargs sha256sum > SHA256SUMS
 
 # The hand-off read back as integration would, from its own files and the
-# kit alone: the checksums, each level's slack in every mode and corner in
-# the open timer against the figures of the flow, and the top's abstract and
-# timing views against each other in a wrapper.
+# kit alone: the checksums, each level's slack in every mode and corner, from
+# both forms of its constraints, in the router's timer against the figures of
+# the flow, the numeric form in the open timer too, and the top's abstract
+# and timing views against each other in a wrapper. The open timer captures
+# an output budget at another arrival of its reference pin than the flow, so
+# it reads the numeric form. It passes no rising edge through a clock gate
+# whose test enable is held at 1, so in shift mode it leaves the registers
+# behind the gates untimed: those sessions are shown and not judged.
 HANDOFF_CHECK     ?= $(BUILD)/handoff_check
 HANDOFF_TOLERANCE  = 1.0
 STA               ?= sta
 
 .PHONY: handoff-check
+
+handoff_check_env = LEVEL=$$level MODE=$$mode CORNER=$$corner FORM=$$form HANDOFF=$(HANDOFF) \
+  REFERENCE=$(HANDOFF_SDC)/$$level.$$mode.slack FLOW_REPORT=$(BUILD)/$$level/reports/9_finish.rpt \
+  TOLERANCE=$(HANDOFF_TOLERANCE)
 
 handoff-check:
 	@mkdir -p $(HANDOFF_CHECK)
@@ -252,11 +264,15 @@ handoff-check:
 	cut -c67- $(HANDOFF)/SHA256SUMS | LC_ALL=C sort | diff - $(HANDOFF_CHECK)/files.txt
 	@status=0; \
 	for level in attn_tile attn_array; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  log=$(HANDOFF_CHECK)/$$level.$$mode.$$corner.log; \
-	  LEVEL=$$level MODE=$$mode CORNER=$$corner HANDOFF=$(HANDOFF) REFERENCE=$(HANDOFF_SDC)/$$level.$$mode.slack \
-	    FLOW_REPORT=$(BUILD)/$$level/reports/9_finish.rpt TOLERANCE=$(HANDOFF_TOLERANCE) \
-	    $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/check_handoff.tcl > $$log 2>&1 || status=1; \
-	  grep -q '^PASS: ' $$log || status=1; \
+	  for form in pin number; do \
+	    log=$(HANDOFF_CHECK)/$$level.$$mode.$$corner.$$form.router.log; \
+	    $(handoff_check_env) $(PNR) scripts/check_handoff.tcl > $$log 2>&1 || status=1; \
+	    grep -q '^PASS: ' $$log || status=1; \
+	    if grep -q '^Hand-off read-back' $$log; then sed -n '/^Hand-off read-back/,$$p' $$log; else tail -5 $$log; fi; \
+	  done; \
+	  form=number; log=$(HANDOFF_CHECK)/$$level.$$mode.$$corner.$$form.open.log; \
+	  $(handoff_check_env) $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/check_handoff.tcl > $$log 2>&1 || status=1; \
+	  if [ $$mode = shift ]; then grep -Eq '^(PASS|NOT JUDGED): ' $$log || status=1; else grep -q '^PASS: ' $$log || status=1; fi; \
 	  if grep -q '^Hand-off read-back' $$log; then sed -n '/^Hand-off read-back/,$$p' $$log; else tail -5 $$log; fi; \
 	done; done; done; \
 	log=$(HANDOFF_CHECK)/views.log; \

@@ -43,9 +43,11 @@ attn_array/attn_array_fast.lib     timing model at FF
 attn_array/attn_array.v            routed netlist, fill and tap cells left
                                    out
 attn_array/attn_array.spef         parasitics of the top level's own nets
-attn_array/attn_array.MODE.CORNER  constraints of each mode (func, shift)
-.sdc                               at SS and FF (ss, ff), with each port
-                                   budget's reference arrival as a number
+attn_array/attn_array.MODE.sdc     constraints of each mode (func, shift)
+                                   for every corner, with each port budget
+                                   counted from a named register clock pin
+attn_array/attn_array.MODE.CORNER  the same constraints at SS and FF (ss,
+.sdc                               ff), with that pin's arrival as a number
 attn_tile/                         the same views of the tile, for a flat
                                    look inside the macro
 ================================== ===========================================
@@ -55,7 +57,32 @@ one corner in a session of its own. It leaves out the port driver of the
 constraints, which would be counted into every arc, and their derates, which
 the level above applies to the model's arcs.
 The hand-off constraints are written by the timing tool from the final
-database, with every reference resolved.
+database, with every reference resolved: they source no file and name no
+procedure. Each port budget of the specification counts from the clock arrival
+at the register nearest the mean arrival (section 3), so the constraints come
+in two forms.
+
+- ``LEVEL.MODE.sdc`` names that register's clock pin (``-reference_pin``). A
+  timer then credits the clock path that the pin shares with the launching or
+  capturing register, as the flow does, and reads the flow's figures at every
+  corner. It is the form to use with a timer that the read-back below shows
+  to agree.
+- ``LEVEL.MODE.CORNER.sdc`` gives the pin's arrival at that corner as a
+  number: inputs launch at its late arrival for setup and its early one for
+  hold, and outputs are captured at its early arrival for setup and its late
+  one for hold. Without the shared path's credit a port path reads up to the
+  derate of that path worse, never better: 6.2 ps of setup at SS on the
+  tile's score outputs. It is the form for a timer that takes a reference
+  pin otherwise: the open timer captured the tile's outputs at another
+  arrival of the pin and read their setup at FF 11.8 ps better than the
+  flow.
+
+In shift mode, scan enable holds the test enable of the tile's 16 clock
+gates at 1. The open timer then passes no rising edge through the gates and
+leaves the registers behind them untimed; the flow's timer and sign-off time
+them. A timer that reads shift mode must pass the clock through those gates,
+or the tile's scan hold (+28.4 ps at SS, on a register behind a gate) is not
+seen.
 
 3 Clock Latency
 ===============
@@ -318,12 +345,15 @@ The following was not checked at either level:
 - the 187,716 DRC markers of A15 in 14 rules that stock blocks of the kit also
   break, which sign-off does not judge
 - fault coverage of the scan chains, since only shift was simulated
-- the views in the chip's own context. ``make handoff-check`` reads the
-  hand-off back in OpenSTA from its own files and the kit alone: the top
-  gives the flow's setup and hold within 1.0 ps in both modes at SS and FF,
-  and its abstract and three timing views link in a wrapper with all 1,765
-  signal pins. The tile's functional setup reads 6.2 ps at SS and 3.0 ps at
-  FF below the flow's, because a number cannot carry the clock path that an
-  output's launching register shares with the reference register, and its
-  shift-mode hold at SS 4.5 ps above, because OpenSTA drops the scan flops'
-  D checks with scan enable held high, so the check fails on the tile.
+- the views in the chip's own context, beyond the read-back of
+  ``make handoff-check``, which reads the hand-off from its own files and the
+  kit alone. In the router's timer, each level in both modes at SS and FF
+  gives the flow's setup and hold over all paths, from the inputs and to the
+  outputs within 1.0 ps with the reference-pin constraints, and no better
+  than the flow with the numeric ones. In the open timer the numeric
+  constraints read setup and hold over all paths no better than the flow in
+  both modes of the top and in the tile's functional mode; the tile's shift
+  mode is shown and not judged there, since that
+  timer leaves the registers behind the clock gates untimed (section 2). The
+  top's abstract and three timing views link in a wrapper with all 1,765
+  signal pins.

@@ -14,7 +14,7 @@ proc need {path} {
   return $path
 }
 
-foreach name {LEVEL MODE CORNER HANDOFF PLATFORM_DIR REFERENCE TOLERANCE} {
+foreach name {LEVEL MODE CORNER FORM HANDOFF PLATFORM_DIR REFERENCE TOLERANCE} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
@@ -25,6 +25,16 @@ set corner    $::env(CORNER)
 set handoff   $::env(HANDOFF)
 set platform  $::env(PLATFORM_DIR)
 set tolerance $::env(TOLERANCE)
+set form      $::env(FORM)
+if {$form ni {pin number}} {
+  fail "no constraint form $form"
+}
+
+# The router's timer builds its database from the kit's LEF; the open timer
+# reads the netlist against Liberty alone. The router's timer passes a rising
+# clock edge through a clock gate whose test enable is held at 1, the open
+# timer does not.
+set timer [expr {[info commands read_lef] ne "" ? "router" : "open"}]
 
 # =============================================================================
 # Libraries of the corner
@@ -53,12 +63,25 @@ if {$level eq "attn_array"} {
 # Netlist, constraints and parasitics of the hand-off
 # =============================================================================
 
+if {$timer eq "router"} {
+  read_lef [need $platform/lef/asap7_tech_1x_201209.lef]
+  foreach flavour {L SL R} {
+    read_lef [need $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef]
+  }
+  if {$level eq "attn_array"} {
+    read_lef [need $platform/lef/fakeram_256x64.lef]
+    read_lef [need $handoff/attn_tile/attn_tile.lef]
+  }
+}
+
 read_verilog [need $handoff/$level/$level.v]
 if {[catch {link_design $level} result] || $result eq "0"} {
   fail "$level does not link"
 }
 
-set sdc [need $handoff/$level/$level.$mode.$corner.sdc]
+# The reference-pin form serves every corner; the numeric form is written
+# for one.
+set sdc [need $handoff/$level/[expr {$form eq "pin" ? "$level.$mode.sdc" : "$level.$mode.$corner.sdc"}]]
 set file [open $sdc]
 set number 0
 while {[gets $file line] >= 0} {
@@ -133,10 +156,16 @@ if {$mode eq "func"} {
 # Comparison
 # =============================================================================
 
-# Setup WNS and hold slack over all paths must agree. The worst paths from
-# the inputs and to the outputs are shown beside them, since the hand-off
-# times a port budget against a number where the flow credits the clock path
-# that the port's reference register shares with the launch register.
+# In the reference-pin form, setup WNS and hold slack over all paths, over
+# the paths from the inputs and over those to the outputs must agree with the
+# flow's within the tolerance. The numeric form times a port budget against a
+# number where the flow credits the clock path that the port's reference
+# register shares with the launch or capture register: it may read worse
+# than the flow, and must never read better by more than the tolerance. The
+# open timer computes some cells' arcs otherwise than the flow's (in shift
+# mode an AO33x2 on a top input path took 60.6 ps there and 65.4 ps in the
+# flow), so in it only the figures over all paths are judged, and those from
+# the inputs and to the outputs are shown.
 
 # Worst slack of the paths that the arguments select, or none
 proc worst {args} {
@@ -153,8 +182,20 @@ proc worst {args} {
   return $worst
 }
 
+# Clock gates whose output carries no rising clock edge: the registers behind
+# them are then untimed.
+set gates [get_cells -quiet -filter {ref_name =~ ICG*} *]
+set blocked 0
+foreach gate $gates {
+  set text [with_output_to_variable report [list report_arrival [get_pins [get_full_name $gate]/GCLK]]]
+  if {![regexp {\) r -?[0-9]} "$report$text"]} {
+    incr blocked
+  }
+}
+
 puts ""
-puts "Hand-off read-back of $level, $mode mode, $code corner, tolerance $tolerance ps"
+puts "Hand-off read-back of $level, $mode mode, $code corner, [expr {$form eq "pin" ? "reference-pin" : "numeric"}] form, $timer timer, tolerance $tolerance ps"
+puts "clock gates [llength $gates], passing no rising edge $blocked"
 puts ""
 puts [format "%-6s %-8s %12s %12s %10s  %s" check paths "read (ps)" "flow (ps)" diff source]
 
@@ -186,10 +227,13 @@ foreach {check side} {setup max hold min} {
     }
     set diff [expr {$slack - $value}]
     set verdict ""
-    if {$label ne "all"} {
+    if {$timer eq "open" && $label ne "all"} {
       set verdict "  (shown only)"
-    } elseif {abs($diff) > $tolerance} {
+    } elseif {$form eq "pin" && abs($diff) > $tolerance} {
       set verdict "  beyond tolerance"
+      incr failures
+    } elseif {$form eq "number" && $diff > $tolerance} {
+      set verdict "  better than the flow"
       incr failures
     }
     puts [format "%-6s %-8s %12.4f %12.4f %10.4f  %s%s" $check $label $slack $value $diff $source $verdict]
@@ -197,7 +241,15 @@ foreach {check side} {setup max hold min} {
 }
 
 puts ""
+if {$blocked} {
+  # In shift mode the scan enable holds every gate's test enable at 1.
+  if {$mode eq "shift" && $timer eq "open"} {
+    puts "NOT JUDGED: $level $mode $code: $blocked clock gates pass no rising edge in this timer, so the registers behind them are untimed"
+    exit 0
+  }
+  fail "$blocked clock gates pass no rising edge"
+}
 if {$failures} {
-  fail "$failures figures differ from the flow by more than $tolerance ps"
+  fail "$failures figures differ from the flow beyond the tolerance"
 }
 puts "PASS: $level $mode $code"

@@ -24,14 +24,17 @@ foreach corner $corners {
 # Constraints
 # =============================================================================
 
-# The port budgets name a register clock pin, which timing tools read
-# differently: one captures an output's setup at the pin's early arrival,
-# another at its late one, and a pin behind a clock gate can lose its arrival
-# in shift mode. Each budget is therefore written as a number per corner, as
-# the flow times it: inputs launch at the pin's late arrival for setup and
-# its early one for hold, outputs are captured at its early arrival for setup
-# and its late one for hold. The driving cell drops its library name, which
-# differs from corner to corner.
+# The port budgets name the clock pin of the register nearest the mean clock
+# arrival. Two forms are written. The first, one file a mode, keeps that
+# reference pin as the flow reads it, so that a timer credits the clock path
+# that the pin shares with the launch or capture register, exactly as the flow
+# does. The second, one file a mode and corner, is for a timer that takes no
+# reference pin: each budget is a number at that corner, as the flow times it
+# (inputs launch at the pin's late arrival for setup and its early one for
+# hold, outputs are captured at its early arrival for setup and its late one
+# for hold). Without the shared path's credit it reads up to the derate of
+# that path worse, never better. The driving cell drops its library name,
+# which differs from corner to corner.
 write_sdc -digits 4 $out/$design.$mode.pins.sdc
 
 proc pin_arrival {pin corner} {
@@ -47,6 +50,30 @@ set lines [split [read $source] "\n"]
 close $source
 
 set delay_form {^(set_(input|output)_delay) (-?[0-9.]+) (.*) -(min|max) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
+
+# Reference-pin form
+set sdc [open $out/$design.$mode.sdc w]
+puts $sdc "# $design, $mode mode, every corner, port budgets at the clock arrival of a named register clock pin"
+set references 0
+foreach line $lines {
+  if {[regexp {^# (generated-by|libraries):} $line]} {
+    continue
+  }
+  if {[regexp {reference_pin} $line]} {
+    if {![regexp $delay_form $line]} {
+      error "unparsed reference: $line"
+    }
+    incr references
+  }
+  regsub {^(set_driving_cell) -library \S+} $line {\1} line
+  puts $sdc $line
+}
+close $sdc
+if {!$references} {
+  error "no port budget names a reference pin in $out/$design.$mode.pins.sdc"
+}
+
+# Numeric form, one file a corner
 foreach corner $corners {
   set arrivals [dict create]
   set sdc [open $out/$design.$mode.$corner.sdc w]
