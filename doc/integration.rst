@@ -17,8 +17,9 @@ ring clock ``ring_clk`` at 100 MHz, which is asynchronous to it, and has two
 modes, functional and scan shift. Signals are routed on M1 to M7, and M8 and
 M9 carry the power mesh and the supply pins.
 
-Every figure here belongs to tile run T6 with top run A15, the layout that
-passed sign-off at both levels, and each table names the check that gave it.
+Every figure here belongs to tile run T6 with top run A15, the layout of
+release 1.0 (runs/release_1.0.rst) that passed sign-off at both levels, and
+each table names the check that gave it.
 The ports, transfers and registers are specified in the Attention Array
 Interface.
 
@@ -55,7 +56,10 @@ attn_tile/                         the same views of the tile, for a flat
 Each timing model is extracted from the routed layout with its parasitics, at
 one corner in a session of its own. It leaves out the port driver of the
 constraints, which would be counted into every arc, and their derates, which
-the level above applies to the model's arcs.
+the level above applies to the model's arcs. The area that a timing model
+states is the area of the cells inside it (55,219 um2 for the top, 2,881.2 um2
+for the tile), not the macro's footprint: the footprint is the abstract's
+outline, 644.22 x 151.74 um (97,754 um2) for the top.
 The hand-off constraints are written by the timing tool from the final
 database, with every reference resolved: they source no file and name no
 procedure. Each port budget of the specification counts from the clock arrival
@@ -124,6 +128,14 @@ SS      365.6              11.6                                 58.8
 TT      279.5              9.8                                  58.8
 FF      231.5              8.9                                  58.8
 ======= ================== ==================================== ==========
+
+The register nearest the mean depends on the corners that a session loads.
+The flow, with SS and FF loaded, took u_entry.g_column[2].key_stage[1][30],
+and the hand-off constraints name its clock pin; sign-off, one corner a
+session, took u_query_buf.fill_data[63] at FF. The top's worst hold at FF,
+from query_data[82], therefore reads +11.1 ps with the hand-off constraints
+and +5.2 ps in sign-off (runs/release_1.0.rst, section 6). Both meet, and
+sign-off's is the figure of record.
 
 The core's shared buffer and writeback unit exchange the key, value, query and
 output streams with the block unretimed. Their registers must therefore be

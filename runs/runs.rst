@@ -71,7 +71,9 @@ from synthesis), the change that A12's gate-level simulation called for.
 A14 routes A13 again with the shift mode timed beside the functional one in
 the routing stage, and A15 runs the flow again from the grid stage with the
 dense M8 and M9 mesh; a clean checkout rebuilt A15 to the same final DEF and
-signed it off (runs/closure.rst).
+signed it off (runs/closure.rst). Release 1.0 rebuilt T6 and A15 once more
+from a fresh clone and signed them off with the release bars
+(runs/release_1.0.rst).
 
 2 Netlists
 ==========
