@@ -168,8 +168,9 @@ register changes nothing. Every other message passes unchanged.
 Address      Name   Access   Reset   Function
 ============ ====== ======== ======= ===================================================
 0            CONTROL RW      0       bit 0 HOLD: seq_ready is held low while set
-1            STATUS RO       0       bit 0 BUSY, bit 1 OUT_PENDING, bits 7:4 NaN flags
-                                     of the last group's rows
+1            STATUS RO       0       bit 0 BUSY, bit 1 OUT_PENDING, bit 2 HELD (from
+                                     release 1.1, section 4.1), bits 7:4 NaN flags of the
+                                     last group's rows
 2            GROUPS RO       0       groups done since rst_n, wraps at 2^32
 3            CYCLES RO       0       cycles from the last group's start to its done
 4            SCRATCH RW      0       no effect on the array
@@ -181,6 +182,89 @@ cycles, so a read returns a value at most about 160 ns old. CONTROL crosses
 the other way in the same manner and takes effect in the clk domain within
 about 160 ns of its write.
 
+4.1 STATUS.HELD
+---------------
+
+HELD is STATUS bit 2, read-only, from release 1.1. Release 1.0 reads bit 2 as
+zero. HELD tells firmware when a hold has taken effect: after it writes
+CONTROL.HOLD = 1 it polls STATUS until HELD reads 1, and then knows that no
+group runs and that none will start until a write that clears HOLD, or a
+ring_rst_n, takes effect. OUT_PENDING stays a bit of its own: output beats of
+the last group may still wait while HELD reads 1.
+
+Definition. In the clk domain the snapshot of STATUS takes, beside BUSY, the
+condition ``hold & ~busy & ~seq_ready``: HOLD has reached the sequencer, no
+group runs, and ``seq_ready`` is low. ``seq_ready`` is a flip-flop whose next
+value is low while HOLD is in effect, so once it reads low under HOLD no start
+can be accepted until HOLD clears in the clk domain. A read of STATUS returns
+HELD = 1 only when all of the following hold at the ring slice:
+
+* CONTROL.HOLD reads 1;
+* the STATUS copy has the condition above at 1;
+* that copy comes from a snapshot that the clk domain loaded after it had
+  taken the present value of CONTROL.HOLD.
+
+The last point is tracked in the ring slice by three flags that every write
+to CONTROL and ring_rst_n clear, together with the copy of HELD: the next
+control transfer loads the present HOLD, the clk side takes it and
+acknowledges, and then two snapshots are copied. The first may have been
+loaded before the acknowledge, so it copies HELD as 0. The second, and every
+later one, was loaded after the clk side saw the first one's acknowledge, so
+after HOLD had reached the sequencer, and copies HELD as loaded. A STATUS copy
+from before a write is never read as HELD = 1 after it, also when HOLD is
+cleared and set again before the copy is renewed. In the same read HELD = 1
+comes with BUSY = 0.
+
+Latency. Counted from the ring_clk edge at which the write of
+CONTROL.HOLD = 1 is answered, with the clocks of section 1 and while HOLD
+stays set:
+
+===================================== =============================================
+Case                                  HELD reads 1 from
+===================================== =============================================
+no group running                      at most 22 ring_clk cycles plus 22 clk cycles
+                                      after the write (about 250 ns)
+a group running, or one accepted in   at most the later of the bound above and 10
+the race below                        ring_clk cycles plus 7 clk cycles after that
+                                      group's ``seq_done``
+===================================== =============================================
+
+Race. When HOLD reaches the sequencer in the cycle in which ``seq_start`` and
+``seq_ready`` are both high, the start is accepted and the group runs: the
+condition reads 0 in that cycle, since ``seq_ready`` is high, and then
+BUSY is 1. HELD never reads 1 while a group that started after the write is
+running; it reads 1 after that group's ``seq_done`` as the table gives.
+
+While HOLD is clear. The write that clears CONTROL.HOLD also clears the
+copy of HELD, so HELD reads 0 in every read answered after it, although the
+clk domain takes the clear up to about 160 ns later.
+
+Resets. With HOLD set:
+
+=========================== ==========================================================
+Reset                       HELD
+=========================== ==========================================================
+rst_n alone                 During the reset, STATUS keeps its last snapshot, so HELD
+                            keeps its value. A 1 stays true: no start is accepted while
+                            rst_n is low, the reset clears HOLD in the clk domain, and the
+                            first control transfer after the reset sets it again four clk
+                            cycles after rst_n is sampled high, before ``seq_ready`` can
+                            rise in the eighth. The first snapshot after the reset is
+                            loaded before HOLD is back and reads HELD = 0; HELD then
+                            reads 1 again at most 10 ring_clk cycles plus 10 clk cycles
+                            after rst_n is sampled high.
+ring_rst_n alone            CONTROL.HOLD and the STATUS copy clear, so HELD reads 0 from
+                            the first message answered after the reset. The clk domain
+                            takes HOLD = 0 after the next transfer and accepts starts
+                            again. Firmware sets HOLD again and polls as after any write.
+both                        As ring_rst_n alone: HELD reads 0 and the clk domain starts
+                            with HOLD clear.
+=========================== ==========================================================
+
+A ring message in the first ring_clk cycle after ring_rst_n rises is dropped
+(section 5), and a ``seq_start`` in the first clk cycle after rst_n rises is
+not accepted (section 3).
+
 5 Resets
 ========
 
@@ -189,8 +273,8 @@ Both resets are synchronous and active low, and either may be asserted alone.
 =========== ================= =================================================================
 Reset       Minimum length    Effect
 =========== ================= =================================================================
-rst_n       64 clk cycles     abandons the group in progress and any unsent output, empties the
-                              p FIFO, restarts every slot's beat counter and clears its scale;
+rst_n       64 clk cycles and abandons the group in progress and any unsent output, empties the
+            6 ring_clk cycles p FIFO, restarts every slot's beat counter and clears its scale;
                               the SRAM contents are kept; the ring slice keeps its registers,
                               and its STATUS, GROUPS and CYCLES show the reset values after the
                               next snapshot
@@ -200,8 +284,11 @@ ring_rst_n  8 ring_clk cycles clears CONTROL and SCRATCH, drops any message in t
 
 rst_n reaches the farthest register through a pipeline of four registers,
 and its clk-side handshake logic must stay in reset until the ring side has
-answered a request in flight (about 30 clk cycles), so 64 cycles leaves a
-margin of about twice that. ring_rst_n needs two ring_clk cycles for its own
+answered a request in flight and raised the next control request, which
+takes up to five ring_clk cycles and two clk cycles. With the clocks of
+section 1, 64 clk cycles (75 ns) cover the 6 ring_clk cycles (60 ns); a
+slower ring_clk needs the longer reset, or HOLD may reach the sequencer
+after ``seq_ready`` rises. ring_rst_n needs two ring_clk cycles for its own
 register and one more for the clk-side handshake to settle.
 
 No port accepts a transfer while the logic behind it is in reset. The ready
