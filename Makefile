@@ -10,6 +10,7 @@ ROUTE_THREADS ?= $(THREADS)
 
 include tools/tools.mk
 include tools/checks.mk
+include eco/eco.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export BUILD
@@ -174,26 +175,35 @@ $(TILE_VIEWS): $(call tile_stage,9_finish) $(call sum,attn_tile,flow/scripts/vie
 # Hand-off views of the top
 # =============================================================================
 
+# The release that the hand-off carries: 1.1 is the ECO top on the tile of
+# 1.0, and RELEASE=1.0 gives the views of the 1.0 top.
+RELEASE ?= 1.1
+TOP_RESULTS_1.0 = $(BUILD)/attn_array
+TOP_RESULTS_1.1 = $(BUILD)/attn_array_eco
+TOP_RESULTS     = $(or $(TOP_RESULTS_$(RELEASE)),$(error RELEASE is 1.0 or 1.1))
+results_attn_tile  = $(BUILD)/attn_tile
+results_attn_array = $(TOP_RESULTS)
+
 # The top's abstract and timing views for chip integration, one session a
 # corner as for the tile.
-TOP_VIEWS = $(BUILD)/attn_array/views/attn_array.lef \
-            $(BUILD)/attn_array/views/attn_array_slow.lib \
-            $(BUILD)/attn_array/views/attn_array_typical.lib \
-            $(BUILD)/attn_array/views/attn_array_fast.lib
+TOP_VIEWS = $(TOP_RESULTS)/views/attn_array.lef \
+            $(TOP_RESULTS)/views/attn_array_slow.lib \
+            $(TOP_RESULTS)/views/attn_array_typical.lib \
+            $(TOP_RESULTS)/views/attn_array_fast.lib
 
 .PHONY: top-views handoff
 
 top-views: $(TOP_VIEWS)
 
-$(BUILD)/attn_array/views/attn_array.lef:         VIEW = lef
-$(BUILD)/attn_array/views/attn_array_slow.lib:    VIEW = slow
-$(BUILD)/attn_array/views/attn_array_typical.lib: VIEW = typical
-$(BUILD)/attn_array/views/attn_array_fast.lib:    VIEW = fast
+$(TOP_RESULTS)/views/attn_array.lef:         VIEW = lef
+$(TOP_RESULTS)/views/attn_array_slow.lib:    VIEW = slow
+$(TOP_RESULTS)/views/attn_array_typical.lib: VIEW = typical
+$(TOP_RESULTS)/views/attn_array_fast.lib:    VIEW = fast
 
-$(TOP_VIEWS): $(call top_stage,9_finish) $(call sum,attn_array,flow/scripts/views.tcl)
-	@mkdir -p $(@D) $(BUILD)/attn_array/logs
-	VIEW=$(VIEW) $(attn_array_RUN) flow/scripts/views.tcl > $(BUILD)/attn_array/logs/views_$(VIEW).log 2>&1 || \
-	  (tail -20 $(BUILD)/attn_array/logs/views_$(VIEW).log; exit 1)
+$(TOP_VIEWS): $(TOP_RESULTS)/final/attn_array.odb $(call sum,attn_array,flow/scripts/views.tcl)
+	@mkdir -p $(@D) $(TOP_RESULTS)/logs
+	VIEW=$(VIEW) LEVEL=attn_array RESULTS=$(TOP_RESULTS) $(PNR) flow/scripts/views.tcl > $(TOP_RESULTS)/logs/views_$(VIEW).log 2>&1 || \
+	  (tail -20 $(TOP_RESULTS)/logs/views_$(VIEW).log; exit 1)
 
 # Constraints of each level and mode for chip integration. The port budgets
 # of constraints/ refer to the register nearest the mean clock arrival, which
@@ -202,7 +212,7 @@ $(TOP_VIEWS): $(call top_stage,9_finish) $(call sum,attn_array,flow/scripts/view
 # for a timer without reference pins, with its arrival as a number at each
 # corner (LEVEL.MODE.CORNER.sdc), and the figures of the original constraints
 # beside them.
-HANDOFF_SDC     ?= $(BUILD)/handoff_sdc
+HANDOFF_SDC     ?= $(BUILD)/handoff_sdc_$(RELEASE)
 HANDOFF_MODES    = func shift
 HANDOFF_CORNERS  = ss ff
 
@@ -211,9 +221,9 @@ handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(1).$(mode).sdc \
 
 define handoff_sdc_rule
 $(HANDOFF_SDC)/$(1).%.sdc $(HANDOFF_SDC)/$(1).%.ss.sdc $(HANDOFF_SDC)/$(1).%.ff.sdc $(HANDOFF_SDC)/$(1).%.slack: \
-  $(BUILD)/$(1)/9_finish.odb constraints/$(1).%.sdc flow/scripts/handoff_sdc.tcl $(COMMON) $(2)
+  $(results_$(1))/final/$(1).odb constraints/$(1).%.sdc flow/scripts/handoff_sdc.tcl $(COMMON) $(2)
 	@mkdir -p $$(@D)
-	LEVEL=$(1) RESULTS=$(BUILD)/$(1) MODE=$$* SDC=constraints/$(1).$$*.sdc OUT=$$(@D) \
+	LEVEL=$(1) RESULTS=$(results_$(1)) MODE=$$* SDC=constraints/$(1).$$*.sdc OUT=$$(@D) \
 	  $$(PNR) flow/scripts/handoff_sdc.tcl > $$(@D)/$(1).$$*.log 2>&1 || (tail -20 $$(@D)/$(1).$$*.log; exit 1)
 endef
 
@@ -224,14 +234,17 @@ $(eval $(call handoff_sdc_rule,attn_array,$(TILE_VIEWS)))
 # checksums: the top's GDS (the tile inside), abstract, timing views at the
 # three corners, routed netlist, parasitics and the constraints of each mode
 # and corner, and the tile's views for a flat look inside.
-HANDOFF ?= $(BUILD)/handoff
+HANDOFF_1.0 = $(BUILD)/handoff_1.0
+HANDOFF_1.1 = $(BUILD)/handoff
+HANDOFF    ?= $(HANDOFF_$(RELEASE))
 
 handoff_list = find . -type f ! -name SHA256SUMS | sed 's|^\./||' | LC_ALL=C sort
 
-handoff: top-gds $(TOP_VIEWS) $(TILE_VIEWS) $(call handoff_sdcs,attn_array) $(call handoff_sdcs,attn_tile)
+handoff: $(TOP_RESULTS)/final/attn_array.gds $(TOP_VIEWS) $(TILE_VIEWS) $(call handoff_sdcs,attn_array) \
+  $(call handoff_sdcs,attn_tile)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/attn_array $(HANDOFF)/attn_tile
-	cp $(BUILD)/attn_array/final/attn_array.gds $(BUILD)/attn_array/final/attn_array.v \
-	  $(BUILD)/attn_array/final/attn_array.spef $(TOP_VIEWS) \
+	cp $(TOP_RESULTS)/final/attn_array.gds $(TOP_RESULTS)/final/attn_array.v \
+	  $(TOP_RESULTS)/final/attn_array.spef $(TOP_VIEWS) \
 	  $(call handoff_sdcs,attn_array) $(HANDOFF)/attn_array/
 	cp $(BUILD)/attn_tile/final/attn_tile.gds $(BUILD)/attn_tile/final/attn_tile.v \
 	  $(BUILD)/attn_tile/final/attn_tile.spef $(TILE_VIEWS) \
@@ -247,14 +260,14 @@ handoff: top-gds $(TOP_VIEWS) $(TILE_VIEWS) $(call handoff_sdcs,attn_array) $(ca
 # it reads the numeric form. It passes no rising edge through a clock gate
 # whose test enable is held at 1, so in shift mode it leaves the registers
 # behind the gates untimed: those sessions are shown and not judged.
-HANDOFF_CHECK     ?= $(BUILD)/handoff_check
+HANDOFF_CHECK     ?= $(BUILD)/handoff_check_$(RELEASE)
 HANDOFF_TOLERANCE  = 1.0
 STA               ?= sta
 
 .PHONY: handoff-check
 
 handoff_check_env = LEVEL=$$level MODE=$$mode CORNER=$$corner FORM=$$form HANDOFF=$(HANDOFF) \
-  REFERENCE=$(HANDOFF_SDC)/$$level.$$mode.slack FLOW_REPORT=$(BUILD)/$$level/reports/9_finish.rpt \
+  REFERENCE=$(HANDOFF_SDC)/$$level.$$mode.slack FLOW_REPORT=$$results/reports/9_finish.rpt \
   TOLERANCE=$(HANDOFF_TOLERANCE)
 
 handoff-check:
@@ -263,7 +276,9 @@ handoff-check:
 	cd $(HANDOFF) && $(handoff_list) > $(abspath $(HANDOFF_CHECK))/files.txt
 	cut -c67- $(HANDOFF)/SHA256SUMS | LC_ALL=C sort | diff - $(HANDOFF_CHECK)/files.txt
 	@status=0; \
-	for level in attn_tile attn_array; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	for level in attn_tile attn_array; do \
+	  if [ $$level = attn_tile ]; then results=$(results_attn_tile); else results=$(results_attn_array); fi; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  for form in pin number; do \
 	    log=$(HANDOFF_CHECK)/$$level.$$mode.$$corner.$$form.router.log; \
 	    $(handoff_check_env) $(PNR) scripts/check_handoff.tcl > $$log 2>&1 || status=1; \
@@ -334,9 +349,11 @@ signoff-top: top signoff-tile
 	$(MAKE) tile-run-current
 	signoff run signoff/attn_array.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/attn_array
 
-# Every level from its sources, then the project's own checks
+# Every level from its sources, the 1.0 top and the ECO top one after the
+# other, then the project's own checks of both tops
 signoff: signoff-tile signoff-top
-	$(MAKE) -k own-checks checks
+	$(MAKE) signoff-eco
+	$(MAKE) -k own-checks checks eco-own-checks eco-checks
 
 # =============================================================================
 # Own checks

@@ -19,6 +19,9 @@ foreach instance [$block getInsts] {
     set area [expr {$area + [cell_area $instance]}]
   }
 }
+if {[eco_given]} {
+  set area [eco_placed_area]
+}
 
 # =============================================================================
 # Placement area

@@ -79,3 +79,59 @@ proc union_area {boxes} {
   }
   return $area
 }
+
+# Logic cell area of a DEF's components, read as text, by instance name
+proc def_logic_area {path} {
+  set db [ord::get_db]
+  set areas [dict create]
+  set file [open $path]
+  set inside 0
+  while {[gets $file line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+      set inside 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+      break
+    } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL" || [$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}
+          || [string match {FILLER*} $master_name] || [string match {DECAP*} $master_name]} {
+        continue
+      }
+      dict set areas $name [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  close $file
+  return $areas
+}
+
+# An ECO's utilization is judged at placement, as the plan defines it: the
+# placed start's logic area, plus the cells that the ECO adds to the start's
+# final layout and less those that it removes. The final layout itself also
+# holds the clock tree and the hold buffers of routing.
+proc eco_placed_area {} {
+  set placed [def_logic_area $::env(ECO_PLACED_DEF)]
+  set start [def_logic_area $::env(ECO_START_DEF)]
+  set final [def_logic_area $::env(DEF)]
+  set area 0.0
+  foreach value [dict values $placed] {
+    set area [expr {$area + $value}]
+  }
+  set added 0.0
+  dict for {name value} $final {
+    if {![dict exists $start $name]} {
+      set added [expr {$added + $value}]
+    }
+  }
+  set removed 0.0
+  dict for {name value} $start {
+    if {![dict exists $final $name]} {
+      set removed [expr {$removed + $value}]
+    }
+  }
+  puts [format "eco: placed start %.1f um2, added %.2f um2, removed %.2f um2" $area $added $removed]
+  return [expr {$area + $added - $removed}]
+}
+
+proc eco_given {} {
+  return [expr {[info exists ::env(ECO_START_DEF)] && [info exists ::env(ECO_PLACED_DEF)]}]
+}
