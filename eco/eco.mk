@@ -13,7 +13,7 @@ ECO_PATCH  = eco/held.patch
 ECO_INPUTS = $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
 ECO_RTL    = $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: eco-src eco-synth eco signoff-eco eco-checks eco-own-checks eco-hold-buffers
+.PHONY: eco-src eco-synth eco eco-image signoff-eco eco-checks eco-own-checks eco-hold-buffers
 
 eco-src: $(ECO_SRC)/applied
 
@@ -78,6 +78,18 @@ $(ECO_RESULTS)/final/attn_array.gds: $(ECO_RESULTS)/final/attn_array.odb flow/sc
 	  $(addprefix --gds ,$(abspath $(CELL_GDS) $(GDS_MACROS_attn_array))) \
 	  --allow-empty '$(GDS_EMPTY_attn_array)' \
 	  --out $@ > $(ECO_RESULTS)/logs/gds.log 2>&1 || (tail -20 $(ECO_RESULTS)/logs/gds.log; exit 1)
+
+# The new cells and their wires over the top's macros
+ECO_IMAGE = $(ECO_RESULTS)/images/eco.png
+
+$(ECO_IMAGE): $(ECO_RESULTS)/final/attn_array.odb eco/image.tcl
+	@mkdir -p $(@D)
+	LEVEL=attn_array DEF=$(ECO_RESULTS)/final/attn_array.def CELLS=$(ECO_RESULTS)/reports/eco_cells.txt \
+	  IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit eco/image.tcl > $(@D)/image.log 2>&1 || \
+	  (tail -20 $(@D)/image.log; exit 1)
+
+eco-image: $(ECO_IMAGE)
+	cp $(ECO_IMAGE) doc/img/attn_array_eco.png
 
 # =============================================================================
 # Sign-off and own checks of the ECO top

@@ -108,7 +108,7 @@ proc eco_connect {name pin source} {
   set instance [find_instance $name]
   lassign $source kind what output
   switch $kind {
-    net      { set net [find_net $what] }
+    net      { set net [find_net $what]; lappend ::cut_loads [list $instance $pin $net] }
     copy     { set net [driven_net [find_instance $what] $output] }
     register { set net [driven_net [find_instance $what] $output] }
     default  { error "no constant is expected in the cone ($name/$pin)" }
@@ -126,6 +126,7 @@ proc eco_connect {name pin source} {
 }
 
 set dead_candidates {}
+set cut_loads {}
 source $::env(EDITS)
 
 # =============================================================================
@@ -235,6 +236,55 @@ foreach instance $added {
 }
 detailed_placement
 check_placement
+
+# =============================================================================
+# Taps
+# =============================================================================
+
+# A start net that a new cell reads from far away gets a buffer beside its
+# driver, so that the long new wire loads the start net with one small pin.
+# The HELD term reads seq_ready at the north end of the spine from the ring
+# slice at the south end, and seq_ready is also a port.
+set tap_distance [ord::microns_to_dbu 30.0]
+set taps [dict create]
+foreach load $cut_loads {
+  lassign $load instance pin net
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  lassign [$instance getLocation] lx ly
+  if {abs($dx - $lx) + abs($dy - $ly) <= $tap_distance} {
+    continue
+  }
+  set key [$net getName]
+  if {![dict exists $taps $key]} {
+    set index [dict size $taps]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] eco_held_tap_$index]
+    set tapped [odb::dbNet_create $block eco_held_tap_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $tapped
+    $buffer setLocation $dx $dy
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    touch $tapped
+    dict set taps $key $tapped
+    puts $log "tap: [$net getName] from [$driver getName] by eco_held_tap_$index"
+  }
+  set iterm [$instance findITerm $pin]
+  $iterm disconnect
+  $iterm connect [dict get $taps $key]
+}
+if {[dict size $taps]} {
+  detailed_placement
+  check_placement
+}
 
 # =============================================================================
 # Scan
@@ -397,9 +447,12 @@ global_connect
 check_placement
 
 puts $log "added: [llength $added]"
+set names [open $reports/eco_cells.txt w]
 foreach instance $added {
   puts $log "  [$instance getName] [[$instance getMaster] getName] [$instance getLocation]"
+  puts $names [string map {\\ {}} [$instance getName]]
 }
+close $names
 puts $log "nets touched: [dict size $touched]"
 foreach name [lsort [dict keys $touched]] {
   puts $log "  $name"
