@@ -61,7 +61,9 @@
       "+test=corners +seed=5",
       "+test=long",
       "+test=review +seed=6",
-      "+test=ring +seed=7"
+      "+test=ring +seed=7",
+      "+test=held +seed=9",
+      "+test=held_resets +seed=10"
     ]
   },
   "spec": [

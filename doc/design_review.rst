@@ -261,3 +261,106 @@ and after. Runs of the top after A13 are A14 (routing stage changed) and A15
        6.25 um pitch.
      - ir check with the bumps: 0.96% VDD and 0.73% VSS on A15; ir check of
        the clean sign-off run.
+
+4 Review of ECO 1
+=================
+
+ECO 1 adds STATUS.HELD (Attention Array Interface, section 4.1) to the top of
+release 1.0 as an engineering change on its routed database (ECO plan). Before
+the patch was final, the specification, the ECO plan and the draft RTL change
+were reviewed against the requirements as the plan was. The review worked the
+cases of the change cycle by cycle and in a cycle model of both handshakes at
+four clock ratios: the race of HOLD against an accepted start, writes in the
+cycle of a control load, HOLD cleared and set again, each reset alone and both
+in mid-hold, the first access after each reset, and the three latency bounds.
+It found no wrong HELD value at the clocks of section 1, and the findings E1
+to E5 below.
+
+The draft counted the phases in a 3-bit register and gated the STATUS read
+with CONTROL.HOLD. Its cone took 28 gates from the new synthesis, so the
+patch was recast with three flags and a copy of HELD that a CONTROL write
+clears, which left the read path of 1.0 unchanged and took 16 gates. A
+second review of that form found that it reads the same HELD values, and
+added F1 and F2. Section numbers are those of the interface specification
+unless the ECO plan is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan counted the fill cells that give their sites to the new cells
+       among the removed cells. Each new scan flop alone takes the sites of
+       at least 13 fill cells, so about 80 would be removed against a goal of
+       12.
+     - serious
+     - Sign-off's frozen figures leave fill cells out, which a probe run
+       showed (every fill cell of the 1.0 top renamed: no change counted).
+       The ECO takes the fill out before its edits and places it again after
+       routing, and the plan says so (ECO plan, section 2.3).
+     - frozen check of the ECO's sign-off: cells_removed counts the 3 gates
+       of the old cone alone.
+   * - E2
+     - The clk cone of ``snapshot_data[66]`` reads ``seq_ready`` and the
+       sequencer state at the north end of the spine, about 130 um from the
+       ring slice. Tapping the ``seq_ready`` net there hangs a long wire on
+       a port path: untapped, its slack at SS fell from +347.9 ps to
+       +264.9 ps.
+     - minor
+     - A start net that a new cell reads from more than 30 um away is tapped
+       by a buffer beside its driver, and a port's own net is never tapped
+       (ECO plan, sections 2.3 and 4). The record gives the port paths'
+       slack before and after.
+     - ECO record, section 3: ``seq_ready`` +328.1 ps at SS against
+       +347.9 ps on 1.0; slack check of the ECO's sign-off.
+   * - E3
+     - Nets matched by uniform random simulation alone cannot tell rare
+       decodes apart: a CONTROL write is 1 in about one sample in 16,384, so
+       it could be matched with the SCRATCH write enable.
+     - minor
+     - The ring address equals the slice's own in half of the 32,768
+       samples, and the cone script stops if any register beyond the five
+       planned ones differs. Sign-off's equivalence check proves every
+       register of the final netlist against the new synthesis.
+     - equiv check of the ECO's sign-off (10,779 registers proved); the
+       cone script's list of changed registers (ECO record).
+   * - E4
+     - Section 4.1 gave the latency with a group running as "not before the
+       bound" of the idle case, which reads as a lower bound that the logic
+       does not keep (HELD read 1 after 210 ns, bound 246 ns).
+     - minor
+     - The row gives the later of the two bounds as an upper bound only.
+     - held, which checks the upper bounds and no lower one.
+   * - E5
+     - With ring_clk at 25 MHz and rst_n held for the minimum 64 clk cycles,
+       the ring side may raise the next control request only after the
+       clk side has opened its ports, so a start can be accepted while a
+       stale STATUS still reads HELD = 1.
+     - minor
+     - Section 5 gives the minimum length of rst_n as 64 clk cycles and at
+       least 6 ring_clk cycles, which the clocks of section 1 meet.
+     - held_resets, core reset of the minimum length in mid-hold at the
+       clocks of section 1, checking that no start is accepted while HELD
+       reads 1.
+   * - F1
+     - The rst_n row said that STATUS keeps its value during the reset, but
+       a snapshot loaded in the first two cycles of rst_n low can still be
+       copied, and can turn HELD from 0 to 1.
+     - minor
+     - The row allows that copy and states that any HELD = 1 read during the
+       reset is true.
+     - held_resets, which checks what a read returns, not that it stays
+       constant.
+   * - F2
+     - The latency row for a running group did not cover a group accepted
+       after the write but before HOLD reached the sequencer, to which the
+       idle bound would then apply.
+     - minor
+     - The row covers every group running when HOLD reaches the sequencer,
+       including one accepted after the write.
+     - held, race and late-start cases.

@@ -62,9 +62,16 @@ $(ECO_RESULTS)/edits/edits.tcl: $(ECO_SYNTH)/attn_array.v $(BUILD)/attn_array/fi
 	@grep -E '^(changed|cells copied|layout nets)' $(@D)/cone.rpt
 
 # The stage starts from the final database of release 1.0, so it reruns
-# whenever that database, the edits or the script change.
-$(ECO_RESULTS)/final/attn_array.odb: $(ECO_START) $(ECO_RESULTS)/edits/edits.tcl eco/eco.tcl $(COMMON) \
-  flow/attn_array/settings.tcl constraints/attn_array.func.sdc constraints/attn_array.shift.sdc $(TILE_VIEWS)
+# whenever the content of that database, the edits, the script or what they
+# read changes, as the flow's stages do.
+$(ECO_RESULTS)/sums/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+ECO_STAGE_INPUTS = $(ECO_START) $(ECO_RESULTS)/edits/edits.tcl eco/eco.tcl $(COMMON) flow/attn_array/settings.tcl \
+  constraints/attn_array.func.sdc constraints/attn_array.shift.sdc $(TILE_VIEWS)
+
+$(ECO_RESULTS)/final/attn_array.odb: $(addprefix $(ECO_RESULTS)/sums/,$(addsuffix .sum,$(ECO_STAGE_INPUTS)))
 	@mkdir -p $(ECO_RESULTS)/logs
 	LEVEL=attn_array RESULTS=$(ECO_RESULTS) NETLIST=$(ECO_SYNTH)/attn_array.v SDC=constraints/attn_array.func.sdc \
 	  START_DB=$(ECO_START) EDITS=$(ECO_RESULTS)/edits/edits.tcl \
