@@ -333,9 +333,12 @@ doc-images: $(IMAGES)
 # runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
+# Sign-off's own parallel jobs, which change none of its figures
+SIGNOFF_JOBS ?= $(THREADS)
+
 # Every check of the tile, on its synthesized netlist, final DEF and GDS
 signoff-tile: tile
-	signoff run signoff/attn_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/attn_tile
+	signoff run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/attn_tile
 
 # The top's power and IR drop give each tile the power of the tile's own run,
 # but only while that run read the tile's present GDS; else they fall back to
@@ -347,12 +350,14 @@ tile-run-current:
 # Every check of the top, once the tile has run whole on the same GDS and RTL
 signoff-top: top signoff-tile
 	$(MAKE) tile-run-current
-	signoff run signoff/attn_array.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/attn_array
+	signoff run signoff/attn_array.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/attn_array
 
 # Every level from its sources, the 1.0 top and the ECO top one after the
 # other, then the project's own checks of both tops
 signoff: signoff-tile signoff-top
-	$(MAKE) signoff-eco
+	$(MAKE) eco
+	$(MAKE) tile-run-current
+	$(ECO_SIGNOFF)
 	$(MAKE) -k own-checks checks eco-own-checks eco-checks
 
 # =============================================================================

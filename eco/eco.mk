@@ -13,7 +13,7 @@ ECO_PATCH  = eco/held.patch
 ECO_INPUTS = $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
 ECO_RTL    = $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: eco-src eco-synth eco eco-image signoff-eco eco-checks eco-own-checks eco-hold-buffers
+.PHONY: eco-src eco-synth eco eco-image eco-layers eco-port-slack signoff-eco eco-checks eco-own-checks eco-hold-buffers
 
 eco-src: $(ECO_SRC)/applied
 
@@ -104,9 +104,28 @@ eco-image: $(ECO_IMAGE)
 
 # Sign-off of the ECO compares the layout with the 1.0 top and needs the
 # tile's whole run, as the 1.0 top does.
+ECO_SIGNOFF = signoff run signoff/attn_array_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/attn_array_eco
+
 signoff-eco: eco top signoff-tile
 	$(MAKE) tile-run-current
-	signoff run signoff/attn_array_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/attn_array_eco
+	$(ECO_SIGNOFF)
+
+# Slack of the sequencer ports and the new snapshot bit, on 1.0 and the ECO
+eco-port-slack: eco
+	@for results in $(BUILD)/attn_array $(ECO_RESULTS); do \
+	  echo "$$results"; \
+	  LEVEL=attn_array RESULTS=$$results/port_slack SDC=constraints/attn_array.func.sdc \
+	    FINAL_DB=$$results/final/attn_array.odb FINAL_SPEF=$$results/final/attn_array.spef \
+	    $(PNR) eco/port_slack.tcl > $(ECO_RESULTS)/logs/port_slack.log 2>&1 || \
+	    (tail -20 $(ECO_RESULTS)/logs/port_slack.log; exit 1); \
+	  grep -E '^(port|pin) ' $(ECO_RESULTS)/logs/port_slack.log || exit 1; \
+	done
+
+# The nets and layers that the ECO changed, against the 1.0 top
+eco-layers: eco
+	$(PYTHON) eco/layers.py --start $(BUILD)/attn_array/final/attn_array.def \
+	  --final $(ECO_RESULTS)/final/attn_array.def > $(ECO_RESULTS)/reports/layers.txt
+	@grep -vE '^  [^ ]+$$' $(ECO_RESULTS)/reports/layers.txt
 
 # The own checks of the top, on the ECO's netlist, parasitics and RTL
 ECO_CHECKS = $(BUILD)/checks_eco
