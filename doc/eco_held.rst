@@ -65,9 +65,10 @@ The CONTROL write is hit, write and address 0, the enable of
 The patched RTL is synthesized as 1.0 was. The ECO takes from that netlist
 the next-state cones of the changed and new registers: ``snapshot_data[66]``,
 ``status_copy[2]`` and the three flags. The two netlists are first simulated
-with the same random values on their common inputs (register outputs, ports
-and macro outputs), with the ring address equal to the slice's own in half of
-the samples, so that the decodes behind a hit are exercised. A register whose
+with the same 32,768 random samples on their common inputs (register
+outputs, ports and macro outputs), with the ring address equal to the
+slice's own in half of them, so that the decodes behind a hit are exercised
+(a CONTROL write is then 1 in about one sample in 256). A register whose
 next state differs, or that is new, must be one of those five, or the ECO
 stops. Each cone is then traced back from the register's D pin and cut at
 every net whose simulated function equals a net of the 1.0 layout, so the

@@ -224,9 +224,9 @@ Case                                  HELD reads 1 from
 ===================================== =============================================
 no group running                      at most 22 ring_clk cycles plus 22 clk cycles
                                       after the write (about 250 ns)
-a group running, or one accepted in   at most the later of the bound above and 10
-the race below                        ring_clk cycles plus 7 clk cycles after that
-                                      group's ``seq_done``
+a group running when HOLD reaches    at most the later of the bound above and 10
+the sequencer, also one accepted      ring_clk cycles plus 7 clk cycles after that
+after the write or in the race below  group's ``seq_done``
 ===================================== =============================================
 
 Race. When HOLD reaches the sequencer in the cycle in which ``seq_start`` and
@@ -244,8 +244,9 @@ Resets. With HOLD set:
 =========================== ==========================================================
 Reset                       HELD
 =========================== ==========================================================
-rst_n alone                 During the reset, STATUS keeps its last snapshot, so HELD
-                            keeps its value. A 1 stays true: no start is accepted while
+rst_n alone                 During the reset, STATUS keeps its last snapshot, or takes
+                            one loaded in the first two cycles of rst_n low. A HELD = 1
+                            read during the reset is true: no start is accepted while
                             rst_n is low, the reset clears HOLD in the clk domain, and the
                             first control transfer after the reset sets it again four clk
                             cycles after rst_n is sampled high, before ``seq_ready`` can

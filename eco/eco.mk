@@ -13,7 +13,7 @@ ECO_PATCH  = eco/held.patch
 ECO_INPUTS = $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv))
 ECO_RTL    = $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: eco-src eco-synth eco eco-image eco-layers eco-port-slack signoff-eco eco-checks eco-own-checks eco-hold-buffers
+.PHONY: eco-src eco-synth eco eco-image eco-layers eco-port-slack eco-loop-clock-report signoff-eco eco-checks eco-own-checks eco-hold-buffers
 
 eco-src: $(ECO_SRC)/applied
 
@@ -150,3 +150,7 @@ eco-checks: eco
 
 eco-hold-buffers: eco
 	LEVEL=attn_array DEF=$(ECO_RESULTS)/final/attn_array.def $(CHECK) scripts/count_hold_buffers.tcl
+
+# The loop and clock datasheet from the ECO's flat checks
+eco-loop-clock-report:
+	$(MAKE) loop-clock-report TILE_RUN=T6 TOP_RUN=E1 $(ECO_CHECK_VARS)

@@ -114,7 +114,31 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
  
    // ==========================================================================
    // Checker state
-@@ -403,6 +404,165 @@
+@@ -389,6 +390,23 @@
+     return age;
+   endfunction
+ 
++  // A snapshot reaches the ring through a two-flop synchronizer and is read
++  // from the copy after that, so a value answered less than two ring_clk
++  // cycles after the clk side took it came too early. Two clk cycles are left
++  // for the bench's own timing of the change.
++  function automatic bit history_early(int which, logic [31:0] value, logic [31:0] mask, realtime at);
++    bit seen = 1'b0;
++    for (int i = 0; i < history_which.size(); i++)
++      if (history_which[i] == which && (history_value[i] & mask) === (value & mask)
++          && history_from[i] <= at - (4.0 * RING_HALF_PERIOD - 2.0 * period_ns))
++        seen = 1'b1;
++    return !seen;
++  endfunction
++
++  function automatic bit history_has_any(int which);
++    return history_current(which) >= 0;
++  endfunction
++
+   function automatic bit history_has(int which, logic [31:0] value, realtime at);
+     realtime age = history_age(which, value, at);
+     return age >= 0.0 && age <= SETTLE_NS;
+@@ -403,6 +421,186 @@
    endfunction
  
    // ==========================================================================
@@ -162,6 +186,11 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
 +  longint  ready_rise_cycle = -1;
 +  longint  ready_fall_cycle = -1;
 +
++  // HOLD = 1 reaching the sequencer, as the fall of seq_ready shows it
++  realtime hold_arrival_time = -1.0e9;
++  realtime transfer_grid_time = -1.0e9;
++  realtime held_after_arrival = 1.0e9;
++
 +  function automatic realtime held_bound(int ring_cycles, int clk_cycles);
 +    return ring_cycles * RING_PERIOD + clk_cycles * period_ns;
 +  endfunction
@@ -172,6 +201,15 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
 +  // earlier 1 must come from a stale copy.
 +  function automatic realtime held_earliest_bound();
 +    return held_bound(9, 6);
++  endfunction
++
++  // The ring sees the acknowledge of the transfer that brought HOLD on the
++  // second ring_clk edge after it and acts on the third. HELD copies from
++  // the second snapshot after that, and a snapshot handshake takes six
++  // ring_clk cycles, so the first HELD = 1 is answered more than 10 ring_clk
++  // cycles after the arrival. One clk cycle is left for the arrival estimate.
++  function automatic realtime held_arrival_floor();
++    return 10.0 * RING_PERIOD - period_ns;
 +  endfunction
 +
 +  function automatic realtime later(realtime a, realtime b);
@@ -248,6 +286,13 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
 +      fail("ring: STATUS.HELD did not read 0 after rst_n, so the first snapshot after the reset, loaded before HOLD was back, read as held");
 +      held_zero_wanted = 1'b0;
 +    end
++    if (hold_arrival_time > control_write_time && hold_arrival_time < at) begin
++      if (at - hold_arrival_time < held_arrival_floor())
++        fail($sformatf("ring: STATUS.HELD reads 1 %0.1f ns after HOLD reached the sequencer, sooner than two snapshots after its acknowledge allow",
++                       at - hold_arrival_time));
++      if (at - hold_arrival_time < held_after_arrival)
++        held_after_arrival = at - hold_arrival_time;
++    end
 +    if (at - control_write_time < held_earliest)
 +      held_earliest = at - control_write_time;
 +
@@ -280,7 +325,7 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
    // Operands
    // ==========================================================================
  
-@@ -656,7 +816,7 @@
+@@ -656,7 +854,7 @@
            START_WITH_BEAT:  seq_start = (beat_goes && query_queue[0].tag == group_queue[0].needs_tag)
                                          || tag_taken >= group_queue[0].needs_tag;
            default: begin
@@ -289,7 +334,7 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
                if (start_wait >= group_queue[0].delay)
                  seq_start = 1'b1;
                else
-@@ -784,6 +944,10 @@
+@@ -784,6 +982,10 @@
      bit     known = 1'b1;
      if (current != null)
        fail($sformatf("seq_start accepted while group %0d runs", current_number));
@@ -300,7 +345,7 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
      for (int w = 0; w < SLOT_WORDS; w++) begin
        image[64*w +: 64] = slot_words[s][w];
        known &= slot_known[s][w];
-@@ -890,6 +1054,9 @@
+@@ -890,6 +1092,9 @@
      history_set(HISTORY_GROUPS, 32'(groups_since_reset));
      history_set(HISTORY_CYCLES, 32'(cycles));
      last_done_cycle = cycle;
@@ -310,20 +355,28 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
      current = null;
      current_number = -1;
      expected_of_current = 0;
-@@ -1029,6 +1196,12 @@
+@@ -1029,6 +1234,20 @@
          last_progress = cycle;
      end
  
 +    if (seq_ready === 1'b1 && !ready_was_high)
 +      ready_rise_cycle = cycle;
-+    if (seq_ready !== 1'b1 && ready_was_high)
++    if (seq_ready !== 1'b1 && ready_was_high) begin
 +      ready_fall_cycle = cycle;
++
++      // Idle with the ports open, only HOLD lowers seq_ready. It falls at
++      // the edge after HOLD arrives, and the monitor sees it one edge later.
++      if (judging && !start_go && current == null && cycle - start_cycle > 4 && ring_control[0] && since_low > READY_QUIET + 4) begin
++        hold_arrival_time = $realtime - 2.0 * period_ns;
++        transfer_grid_time = hold_arrival_time;
++      end
++    end
 +    ready_was_high = seq_ready === 1'b1;
 +
      previous_out_valid = out_valid === 1'b1;
      previous_out_taken = out_go;
      previous_out_data  = out_data;
-@@ -1036,16 +1209,25 @@
+@@ -1036,16 +1255,27 @@
      history_set(HISTORY_STATUS, status_value());
  
      if (low) begin
@@ -333,6 +386,8 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
 +      end
        if (since_low != 1 || !judging)
          reset_begins();
++      hold_arrival_time = -1.0e9;
++      transfer_grid_time = -1.0e9;
        since_low = 0;
        judging = !scan_en;
 +      if (!judging)
@@ -350,7 +405,7 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
      end
      ->tick;
    end
-@@ -1087,6 +1269,26 @@
+@@ -1087,6 +1317,26 @@
      return '{valid: 1'b0, write: 1'($urandom), resp: 1'($urandom), id: 7'($urandom), addr: 4'($urandom), data: $urandom};
    endfunction
  
@@ -377,7 +432,7 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
    always @(negedge ring_clk) begin : ring_drive
      ring_message_t message;
      if (ring_reset_hold > 0) begin
-@@ -1102,6 +1304,10 @@
+@@ -1102,6 +1352,10 @@
        message = ring_queue.pop_front();
      else if (ring_background && chance(70))
        message = ring_random_message();
@@ -388,7 +443,7 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
      else
        message = '{valid: 1'b0, write: 1'($urandom), resp: 1'($urandom), id: 7'($urandom), addr: 4'($urandom), data: $urandom};
      ring_in_valid = message.valid;
-@@ -1142,13 +1348,15 @@
+@@ -1142,16 +1396,24 @@
          ring_checked++;
        end
        RING_STATUS: begin
@@ -402,11 +457,20 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
          end else begin
            ring_unchecked++;
          end
++        if (!fresh_reset && history_has_any(HISTORY_STATUS) && history_early(HISTORY_STATUS, got.data, ~32'h4, ring_expected_time))
++          fail($sformatf("ring: STATUS read %08h sooner than the snapshot handshake allows", got.data));
 +        held_judge(got.data, ring_expected_time);
        end
        default: begin
          which = (ring_expected_kind == RING_GROUPS) ? HISTORY_GROUPS : HISTORY_CYCLES;
-@@ -1193,13 +1401,24 @@
++        if (!fresh_reset && history_early(which, got.data, 32'hffff_ffff, ring_expected_time)
++            && history_has(which, got.data, ring_expected_time))
++          fail($sformatf("ring: %s read %0d sooner than the snapshot handshake allows",
++                         which == HISTORY_GROUPS ? "GROUPS" : "CYCLES", got.data));
+         if (!history_has(which, got.data, ring_expected_time) && !(fresh_reset && got.data === 32'd0))
+           fail($sformatf("ring: %s read %0d, which the array did not hold in the last %0.0f ns (now %0d; %s)",
+                          which == HISTORY_GROUPS ? "GROUPS" : "CYCLES", got.data, SETTLE_NS,
+@@ -1193,13 +1455,24 @@
            if (ring_control[0] != incoming.data[0])
              hold_time = $realtime;
            ring_control = incoming.data;
@@ -432,7 +496,7 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
            4'd2:    ring_expected_kind = RING_GROUPS;
            4'd3:    ring_expected_kind = RING_CYCLES;
            4'd4:    ring_expected.data = ring_scratch;
-@@ -1211,6 +1430,10 @@
+@@ -1211,6 +1484,12 @@
      if (low) begin
        if (ring_since_low != 1 || !ring_judging)
          ring_resets++;
@@ -440,10 +504,12 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
 +      held_zero_wanted = 1'b0;
 +      foreach (held_wait[k])
 +        held_wait[k] = -1.0;
++      hold_arrival_time = -1.0e9;
++      transfer_grid_time = -1.0e9;
        ring_control = '0;
        ring_scratch = '0;
        ring_since_low = 0;
-@@ -2045,6 +2268,252 @@
+@@ -2045,6 +2324,312 @@
    endtask
  
    // ==========================================================================
@@ -539,6 +605,7 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
 +    // race: HOLD arrives in the cycle of an accepted start
 +    poll_noise_pct = 0;
 +    held_race_sweep();
++    held_transfer_sweep();
 +
 +    // cleared and set again while a start waits
 +    for (int gap = 0; gap < 16; gap++) begin
@@ -619,6 +686,65 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
 +      fail("held race: no start was accepted in the cycle in which HOLD arrived");
 +  endtask
 +
++  // Control request period in ring_clk cycles
++  localparam int CONTROL_PERIOD = 6;
++
++  int sweep_rounds = 0;
++
++  // Waits until a message queued now is answered in the given ring_clk cycle
++  // of the control handshake. The requests keep the phase of the one that
++  // brought the last arrival, which came less than a ring_clk cycle after it.
++  task automatic wait_transfer_phase(int phase);
++    int edges;
++    do begin
++      @(ring_tick);
++      edges = int'($floor(($realtime - transfer_grid_time) / RING_PERIOD)) + 1;
++    end while ((edges + 1) % CONTROL_PERIOD != phase);
++  endtask
++
++  // Each round clears HOLD in a stepped cycle of the control handshake, in
++  // three of six while a transfer that still carries HOLD = 1 is unanswered.
++  // HOLD is set again in the next message, or a stepped number of ring_clk
++  // cycles after the clear reaches the sequencer, so that the set also lands
++  // in every cycle of the transfer that carries the clear.
++  task automatic held_transfer_sweep();
++    longint mark;
++    release_hold("transfer sweep release");
++    hold_at_rest("transfer sweep rest");
++    for (int round = 0; round < 7 * CONTROL_PERIOD; round++) begin
++      int clear_phase = round % CONTROL_PERIOD;
++      int set_delay   = round / CONTROL_PERIOD;
++      if (transfer_grid_time < 0.0)
++        fail("held transfer sweep: no arrival of HOLD seen to take the handshake phase from");
++
++      // clear in the chosen cycle
++      wait_transfer_phase(clear_phase);
++      mark = cycle;
++      ring_write(4'd0, 32'd0);
++
++      // set in the next message, the clk side may never see the clear
++      if (set_delay == CONTROL_PERIOD) begin
++        ring_write(4'd0, 32'd1);
++        wait_ring_drained();
++        wait_held("transfer sweep, set after clear");
++        sweep_rounds++;
++        continue;
++      end
++
++      // set after the clear arrives
++      while (ready_rise_cycle <= mark && cycle < mark + 2000)
++        @(tick);
++      if (ready_rise_cycle <= mark)
++        fail("held transfer sweep: seq_ready did not rise after HOLD was cleared");
++      wait_ring_cycles(set_delay);
++      ring_write(4'd0, 32'd1);
++      wait_ring_drained();
++      wait_held("transfer sweep");
++      sweep_rounds++;
++    end
++    note($sformatf("transfer sweep: %0d rounds", sweep_rounds));
++  endtask
++
 +  // ==========================================================================
 +  // Test: resets with HOLD set
 +  // ==========================================================================
@@ -696,13 +822,14 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
    // Run
    // ==========================================================================
  
-@@ -2065,6 +2534,19 @@
+@@ -2065,6 +2650,20 @@
    function automatic void print_summary();
      $display("SUMMARY test %s seed %0d: %0d groups and %0d beats checked, %0d ring answers checked (%0d STATUS reads not settled), %0d core and %0d ring resets, %0d errors, %0d cycles",
               test_name, seed, groups_checked, beats_checked, ring_checked, ring_unchecked, core_resets, ring_resets, errors, cycle);
 +    if (held_ones > 0)
-+      $display("SUMMARY HELD: %0d reads, %0d of them 1, the earliest 1 %0.1f ns after a write (floor %0.1f)",
-+               held_reads, held_ones, held_earliest, held_earliest_bound());
++      $display("SUMMARY HELD: %0d reads, %0d of them 1, the earliest 1 %0.1f ns after a write (floor %0.1f)%s",
++               held_reads, held_ones, held_earliest, held_earliest_bound(),
++               held_after_arrival < 1.0e9 ? $sformatf(" and %0.1f ns after HOLD arrived (floor %0.1f)", held_after_arrival, held_arrival_floor()) : "");
 +    else
 +      $display("SUMMARY HELD: %0d reads, none of them 1", held_reads);
 +    foreach (held_latency[k])
@@ -716,7 +843,7 @@ diff -ruN a/tb/attn_array_tb.sv b/tb/attn_array_tb.sv
      if (!bench_idle())
        $display("ERROR the run ended with work outstanding (%0d beats owed, group running %0d)", expected_beats.size(), current != null);
    endfunction
-@@ -2104,6 +2586,8 @@
+@@ -2104,6 +2703,8 @@
        "long":       test_long();
        "review":     test_review();
        "ring":       test_ring();
