@@ -316,7 +316,7 @@ unless the ECO plan is named.
        by a buffer beside its driver, and a port's own net is never tapped
        (ECO plan, sections 2.3 and 4). The record gives the port paths'
        slack before and after.
-     - ECO record, section 3: ``seq_ready`` +328.1 ps at SS against
+     - ECO record, section 5: ``seq_ready`` +328.1 ps at SS against
        +347.9 ps on 1.0; slack check of the ECO's sign-off.
    * - E3
      - Nets matched by uniform random simulation alone cannot tell rare

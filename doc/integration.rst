@@ -17,18 +17,24 @@ ring clock ``ring_clk`` at 100 MHz, which is asynchronous to it, and has two
 modes, functional and scan shift. Signals are routed on M1 to M7, and M8 and
 M9 carry the power mesh and the supply pins.
 
-Every figure here belongs to tile run T6 with top run A15, the layout of
-release 1.0 (runs/release_1.0.rst) that passed sign-off at both levels, and
-each table names the check that gave it.
+Every figure here belongs to tile run T6 with top run E1, the layout of
+release 1.1 (runs/release_1.1.rst) that passed sign-off at both levels, and
+each table names the check that gave it. Release 1.1 is the tile of 1.0 with
+the top of 1.0 changed by ECO 1 (runs/eco_1.rst), which adds STATUS.HELD
+(the Attention Array Interface, section 4.1). Release 1.0 reads STATUS bit 2
+as zero. The two tops have the same outline, pins, floorplan, clock tree and
+timing to within the paths of the ECO, and release 1.0's views can still be
+made with ``make handoff RELEASE=1.0``.
 The ports, transfers and registers are specified in the Attention Array
 Interface.
 
 2 Views
 =======
 
-``make handoff`` builds the top to GDS with its views and collects them in
-``build/handoff``, with the SHA-256 checksum of every file in
-``build/handoff/SHA256SUMS``. The files are listed in the following table.
+``make handoff`` builds the ECO top to GDS with its views and collects them
+in ``build/handoff``, with the SHA-256 checksum of every file in
+``build/handoff/SHA256SUMS``; ``make handoff RELEASE=1.0`` does the same for
+the 1.0 top in ``build/handoff_1.0``. The files are listed in the following table.
 
 ================================== ===========================================
 File                               Contents
@@ -103,12 +109,13 @@ Clock    Corner  Min (ps)   Mean (ps)   Max (ps)   Skew (ps)
 clk      SS      349.9      361.3       375.5      25.6
 clk      TT      265.3      275.0       285.6      20.3
 clk      FF      217.8      226.8       235.3      17.5
-ring_clk SS      64.6       65.4        66.1       1.5
-ring_clk TT      46.7       47.6        48.2       1.5
-ring_clk FF      37.0       37.9        38.5       1.6
+ring_clk SS      64.6       65.7        67.0       2.4
+ring_clk TT      46.7       47.8        48.9       2.2
+ring_clk FF      37.0       38.1        39.2       2.2
 ======== ======= ========== =========== ========== ==========
 
-These figures come from ``make clock-tree`` on T6 with A15, and the datasheet
+These figures come from ``make eco-own-checks`` (the clock tree check) on T6
+with E1, and the datasheet
 Loop Slack and Clock Insertion (section 4) gives them with their limits. The
 latency at the SRAM clock pins takes the pin load of the SRAM's typical-only
 model.
@@ -116,8 +123,8 @@ model.
 The port budgets of section 4 count from the mean clock arrival at the top
 level's own registers. The constraints name as the reference of every port
 delay the register whose arrival lies nearest that mean, and the clock check
-of sign-off on A15 measured the mean and the spread of the port registers
-around it as the following table gives. That check counts the top level's
+of sign-off on E1 measured the mean and the spread of the port registers
+around it as the following table gives, the same as on A15 to 0.1 ps. That check counts the top level's
 registers alone, with the tiles as timing models, and its mean at SS lies
 4.3 ps above the flat mean of every flip-flop.
 
@@ -134,7 +141,7 @@ The flow, with SS and FF loaded, took u_entry.g_column[2].key_stage[1][30],
 and the hand-off constraints name its clock pin; sign-off, one corner a
 session, took u_query_buf.fill_data[63] at FF. The top's worst hold at FF,
 from query_data[82], therefore reads +11.1 ps with the hand-off constraints
-and +5.2 ps in sign-off (runs/release_1.0.rst, section 6). Both meet, and
+and +5.2 ps in sign-off (runs/release_1.0.rst, section 6), on E1 as on A15. Both meet, and
 sign-off's is the figure of record.
 
 The core's shared buffer and writeback unit exchange the key, value, query and
@@ -272,13 +279,14 @@ period of 10 ns or more. Every scan enable and the test enable of every clock
 gate follow scan_en, and both SRAMs are held disabled while it is high, so a
 shift writes neither SRAM. After a shift every register holds shifted data.
 rst_n must therefore be low from the cycle in which scan_en falls, for at
-least 64 clk cycles, and ring_rst_n for at least 8 ring_clk cycles, before any
-transfer. The SRAMs stay disabled while the rst_n pin is low, so the query
+least 64 clk cycles and 6 ring_clk cycles, and ring_rst_n for at least 8
+ring_clk cycles, before any transfer. The SRAMs stay disabled while the rst_n pin is low, so the query
 slots loaded before the shift survive it (the review run of the testbench on
 the routed netlist of A15).
 
 The 37 scan chains are listed in the following table, with their lengths from
-the scan stitch reports of T6 and A15. No chain mixes clocks.
+the scan stitch reports of T6 and A15 and the ECO report of E1, which added
+three flops to chain 36. No chain mixes clocks.
 
 ========== ======================================= ========= ==========================
 Chains     Ports                                   Clock     Flip-flops
@@ -288,11 +296,12 @@ Chains     Ports                                   Clock     Flip-flops
                                                              chains 2t and 2t + 1
 32 to 34   scan_in[34:32], scan_out[34:32]         clk       2,648 each
 35         scan_in[35], scan_out[35]               clk       2,649
-36         scan_in[36], scan_out[36]               ring_clk  183, the ring slice
+36         scan_in[36], scan_out[36]               ring_clk  186, the ring slice (183 in
+                                                             release 1.0)
 ========== ======================================= ========= ==========================
 
-A pattern through every chain was simulated on the routed netlists of A15
-(``make scan-shift``).
+A pattern through every chain was simulated on the routed netlists of E1
+(``make eco-own-checks``) and A15 (``make scan-shift``).
 
 The register ring passes through the block's slice, which registers every
 message and forwards it one ring_clk cycle later. ring_id is this core's ring
@@ -354,8 +363,12 @@ The following was not checked at either level:
 - the real SRAM's timing, power and layout
 - metal density, since no metal fill is inserted
 - antenna rules, which the kit does not have
-- the 187,716 DRC markers of A15 in 14 rules that stock blocks of the kit also
-  break, which sign-off does not judge
+- the 187,734 DRC markers of E1 (187,716 of A15) in 14 rules that stock
+  blocks of the kit also break, which sign-off does not judge
+- STATUS.HELD at clock ratios other than that of section 1, and with
+  metastable synchronizers: the testbench runs the clocks of section 1, and
+  the review's cycle model, which covered other ratios, is not part of the
+  project
 - fault coverage of the scan chains, since only shift was simulated
 - the views in the chip's own context, beyond the read-back of
   ``make handoff-check``, which reads the hand-off from its own files and the

@@ -43,6 +43,7 @@ A12    attn_array GDS              +43.7     0        +13.1    0         0     7
 A13    attn_array GDS              +25.8     0        +12.1    0         0     7,779.0      top_signoff.rst
 A14    attn_array GDS              +25.1     0        +9.7     0         0     7,755.6      closure.rst
 A15    attn_array GDS              +40.5     0        +11.1    0         0     7,743.4      closure.rst
+E1     attn_array ECO to GDS       +40.5     0        +11.1    n/a       0     7,746.1      eco_1.rst
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 
 The hold figures are the unpadded port paths of an ideal clock and are not
@@ -73,7 +74,9 @@ the routing stage, and A15 runs the flow again from the grid stage with the
 dense M8 and M9 mesh; a clean checkout rebuilt A15 to the same final DEF and
 signed it off (runs/closure.rst). Release 1.0 rebuilt T6 and A15 once more
 from a fresh clone and signed them off with the release bars
-(runs/release_1.0.rst).
+(runs/release_1.0.rst). E1 is ECO 1 on the final database of A15, which adds
+STATUS.HELD; its slacks are those of the ECO stage after routing, and its
+area that of the sign-off run (runs/eco_1.rst).
 
 2 Netlists
 ==========
