@@ -10,7 +10,6 @@ ROUTE_THREADS ?= $(THREADS)
 
 include tools/tools.mk
 include tools/checks.mk
-include eco/eco.mk
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export BUILD
@@ -175,12 +174,10 @@ $(TILE_VIEWS): $(call tile_stage,9_finish) $(call sum,attn_tile,flow/scripts/vie
 # Hand-off views of the top
 # =============================================================================
 
-# The release that the hand-off carries: 1.1 is the ECO top on the tile of
-# 1.0, and RELEASE=1.0 gives the views of the 1.0 top.
-RELEASE ?= 1.1
-TOP_RESULTS_1.0 = $(BUILD)/attn_array
-TOP_RESULTS_1.1 = $(BUILD)/attn_array_eco
-TOP_RESULTS     = $(or $(TOP_RESULTS_$(RELEASE)),$(error RELEASE is 1.0 or 1.1))
+# The hand-off carries the top of this commit. Releases 1.0 and 1.1 are
+# rebuilt from their own commits (README).
+RELEASE ?= 1.2
+TOP_RESULTS        = $(BUILD)/attn_array
 results_attn_tile  = $(BUILD)/attn_tile
 results_attn_array = $(TOP_RESULTS)
 
@@ -234,9 +231,7 @@ $(eval $(call handoff_sdc_rule,attn_array,$(TILE_VIEWS)))
 # checksums: the top's GDS (the tile inside), abstract, timing views at the
 # three corners, routed netlist, parasitics and the constraints of each mode
 # and corner, and the tile's views for a flat look inside.
-HANDOFF_1.0 = $(BUILD)/handoff_1.0
-HANDOFF_1.1 = $(BUILD)/handoff
-HANDOFF    ?= $(HANDOFF_$(RELEASE))
+HANDOFF ?= $(BUILD)/handoff
 
 handoff_list = find . -type f ! -name SHA256SUMS | sed 's|^\./||' | LC_ALL=C sort
 
@@ -352,13 +347,9 @@ signoff-top: top signoff-tile
 	$(MAKE) tile-run-current
 	signoff run signoff/attn_array.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/attn_array
 
-# Every level from its sources, the 1.0 top and the ECO top one after the
-# other, then the project's own checks of both tops
+# Every level from its sources, then the project's own checks of the top
 signoff: signoff-tile signoff-top
-	$(MAKE) eco
-	$(MAKE) tile-run-current
-	$(ECO_SIGNOFF)
-	$(MAKE) -k own-checks checks eco-own-checks eco-checks
+	$(MAKE) -k own-checks checks
 
 # =============================================================================
 # Own checks

@@ -61,12 +61,15 @@
       "+test=corners +seed=5",
       "+test=long",
       "+test=review +seed=6",
-      "+test=ring +seed=7"
+      "+test=ring +seed=7",
+      "+test=held +seed=9",
+      "+test=held_resets +seed=10"
     ]
   },
   "spec": [
     "doc/plan.rst",
-    "doc/interface.rst"
+    "doc/interface.rst",
+    "doc/eco_held.rst"
   ],
   "model": "model/attn_model_pkg.sv",
   "macros": [

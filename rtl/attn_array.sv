@@ -433,8 +433,16 @@ module attn_array (
   // ==========================================================================
 
   logic [31:0] status;
+  logic        held;
 
-  assign status = {24'd0, last_nan, 2'd0, out_pending, busy};
+  // STATUS.HELD, from release 1.1: HOLD has reached the sequencer, no group
+  // runs and seq_ready is low. seq_ready is registered with HOLD low in its
+  // term, so once it is low under HOLD it stays low, and no start can be
+  // accepted until HOLD clears in this domain. A start accepted in the cycle
+  // in which HOLD arrives finds seq_ready still high, so that cycle and the
+  // group after it read 0.
+  assign held   = hold & ~busy & ~seq_ready;
+  assign status = {24'd0, last_nan, 1'b0, held, out_pending, busy};
 
   attn_ring u_ring (
     .ring_clk       (ring_clk),

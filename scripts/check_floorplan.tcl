@@ -294,9 +294,6 @@ foreach instance [$block getInsts] {
     set area [expr {$area + [cell_area $instance]}]
   }
 }
-if {[eco_given]} {
-  set area [eco_placed_area]
-}
 if {$level eq "attn_tile"} {
   set placement_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 } else {

@@ -19,9 +19,6 @@ foreach instance [$block getInsts] {
     set area [expr {$area + [cell_area $instance]}]
   }
 }
-if {[eco_given]} {
-  set area [eco_placed_area]
-}
 
 # =============================================================================
 # Placement area
