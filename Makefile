@@ -29,8 +29,8 @@ place: tile-place top-place
 # =============================================================================
 
 STAGES = 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_place \
-         7_cts 8_route 9_finish
-COMMON = flow/scripts/load.tcl
+         7_cts 8_route 8_hold 9_finish
+COMMON = flow/scripts/load.tcl constraints/port_reference.tcl
 
 sum     = $(addprefix $(BUILD)/$(1)/sums/,$(addsuffix .sum,$(2)))
 section = $(addprefix $(BUILD)/$(1)/sections/,$(addsuffix .sum,$(2)))
@@ -53,7 +53,8 @@ $(BUILD)/$(1)/sections/%.sum: FORCE
 
 NETLIST_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
 SDC_$(1)     ?= $(BUILD)/$(1)/synth/$(1).sdc
-$(1)_RUN = LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$$(NETLIST_$(1)) SDC=$$(SDC_$(1)) $$(PNR)
+$(1)_RUN = LEVEL=$(1) RESULTS=$(BUILD)/$(1) NETLIST=$$(NETLIST_$(1)) SDC=$$(SDC_$(1)) \
+  ROUTED_SPEF=$(BUILD)/$(1)/8_route.spef $$(PNR)
 
 $(BUILD)/$(1)/1_floorplan.odb: $$(call sum,$(1),$$(NETLIST_$(1)) $$(SDC_$(1)) $(COMMON) \
     flow/scripts/1_floorplan.tcl flow/scripts/floorplan_$(1).tcl flow/scripts/pins.tcl) \
@@ -71,9 +72,17 @@ $(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/5_scan_stitch.odb \
 $(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_place.odb \
   $(call sum,$(1),flow/scripts/7_cts.tcl flow/scripts/cts_$(1).tcl) $(call section,$(1),Clock)
 $(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/7_cts.odb \
-  $(call sum,$(1),flow/scripts/8_route.tcl) $(call section,$(1),Routing)
-$(BUILD)/$(1)/9_finish.odb: $(BUILD)/$(1)/8_route.odb \
+  $(call sum,$(1),flow/scripts/8_route.tcl) $(call section,$(1),Clock Routing)
+$(BUILD)/$(1)/8_hold.odb: $(BUILD)/$(1)/8_route.spef \
+  $(call sum,$(1),flow/scripts/8_hold.tcl) $(call section,$(1),Clock Routing)
+$(BUILD)/$(1)/9_finish.odb: $(BUILD)/$(1)/8_hold.odb \
   $(call sum,$(1),flow/scripts/9_finish.tcl) $(call section,$(1),Finish)
+
+# The hold stage reads the routed layout's parasitics from the open
+# extractor, as sign-off extracts them (flow/scripts/extract.tcl).
+$(BUILD)/$(1)/8_route.spef: $(BUILD)/$(1)/8_route.odb $(call sum,$(1),flow/scripts/extract.tcl)
+	LEVEL=$(1) DEF=$(BUILD)/$(1)/8_route.def SPEF=$$@ $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	  flow/scripts/extract.tcl > $(BUILD)/$(1)/logs/extract.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/extract.log; exit 1)
 
 $(BUILD)/$(1)/8_route.odb: override THREADS = $(ROUTE_THREADS)
 
@@ -213,11 +222,12 @@ HANDOFF_SDC     ?= $(BUILD)/handoff_sdc_$(RELEASE)
 HANDOFF_MODES    = func shift
 HANDOFF_CORNERS  = ss ff
 
-handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/$(1).$(mode).sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC)/$(1).$(mode).$(corner).sdc))
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_SDC)/$(1).$(mode).$(corner).pin.sdc $(HANDOFF_SDC)/$(1).$(mode).$(corner).sdc))
 
 define handoff_sdc_rule
-$(HANDOFF_SDC)/$(1).%.sdc $(HANDOFF_SDC)/$(1).%.ss.sdc $(HANDOFF_SDC)/$(1).%.ff.sdc $(HANDOFF_SDC)/$(1).%.slack: \
+$(HANDOFF_SDC)/$(1).%.ss.pin.sdc $(HANDOFF_SDC)/$(1).%.ff.pin.sdc $(HANDOFF_SDC)/$(1).%.ss.sdc \
+  $(HANDOFF_SDC)/$(1).%.ff.sdc $(HANDOFF_SDC)/$(1).%.slack: \
   $(results_$(1))/final/$(1).odb constraints/$(1).%.sdc flow/scripts/handoff_sdc.tcl $(COMMON) $(2)
 	@mkdir -p $$(@D)
 	LEVEL=$(1) RESULTS=$(results_$(1)) MODE=$$* SDC=constraints/$(1).$$*.sdc OUT=$$(@D) \
@@ -349,7 +359,7 @@ signoff-top: top signoff-tile
 
 # Every level from its sources, then the project's own checks of the top
 signoff: signoff-tile signoff-top
-	$(MAKE) -k own-checks checks
+	$(MAKE) -k own-checks checks hold-buffers
 
 # =============================================================================
 # Own checks
@@ -366,8 +376,10 @@ check-tile: $(call tile_stage,6_place)
 	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/1_floorplan.def $(CHECK) scripts/check_utilization.tcl
 	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/6_place.def $(CHECK) scripts/check_vt_share.tcl
 
-# Hold buffers of the top by the pins that their chains feed
-hold-buffers: $(call top_stage,9_finish)
+# Hold buffers of each level by the pins that their chains feed, against
+# the level's goal
+hold-buffers: $(call tile_stage,9_finish) $(call top_stage,9_finish)
+	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/final/attn_tile.def $(CHECK) scripts/count_hold_buffers.tcl
 	LEVEL=attn_array DEF=$(BUILD)/attn_array/final/attn_array.def $(CHECK) scripts/count_hold_buffers.tcl
 
 check-top: $(call top_stage,6_place)

@@ -33,7 +33,8 @@ set_timing_derate -late  -cell_delay 1.10 $sram
 # Ports on clk
 # -----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+source constraints/port_reference.tcl
+set core [port_reference clk]
 
 # Key, value and query streams
 set stream_in [get_ports {key_valid key_data* key_scale*
@@ -83,7 +84,7 @@ set_output_delay {*}$core -min 0   $test_out
 # -----------------------------------------------------------------------------
 # Ports on ring_clk
 # -----------------------------------------------------------------------------
-set ring [at_mean_arrival ring_clk]
+set ring [port_reference ring_clk]
 
 set ring_in [get_ports {ring_rst_n ring_id* ring_in_* scan_in[36]}]
 set_input_delay  {*}$ring -max 4500 $ring_in

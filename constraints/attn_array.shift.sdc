@@ -33,8 +33,9 @@ set_timing_derate -late  -cell_delay 1.10 $sram
 # Ports
 # -----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+source constraints/port_reference.tcl
+set core [port_reference clk]
+set ring [port_reference ring_clk]
 
 # Chain 36 holds the ring slice's flops and shifts on ring_clk
 set ring_in  [get_ports {ring_rst_n ring_id* ring_in_* scan_in[36]}]

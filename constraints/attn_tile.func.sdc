@@ -27,7 +27,8 @@ set_timing_derate -late  -net_delay  1.05
 # Port budgets on clk
 # -----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+source constraints/port_reference.tcl
+set core [port_reference clk]
 
 # North edge: key and value rows in
 set north_in [get_ports {key_in* value_in*}]

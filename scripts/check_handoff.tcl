@@ -79,9 +79,8 @@ if {[catch {link_design $level} result] || $result eq "0"} {
   fail "$level does not link"
 }
 
-# The reference-pin form serves every corner; the numeric form is written
-# for one.
-set sdc [need $handoff/$level/[expr {$form eq "pin" ? "$level.$mode.sdc" : "$level.$mode.$corner.sdc"}]]
+# Both forms are written for each corner, as its reference register is.
+set sdc [need $handoff/$level/[expr {$form eq "pin" ? "$level.$mode.$corner.pin.sdc" : "$level.$mode.$corner.sdc"}]]
 set file [open $sdc]
 set number 0
 while {[gets $file line] >= 0} {

@@ -88,4 +88,13 @@ foreach key [lsort [dict keys $counts]] {
 }
 puts [format "%-32s %8d" total $total]
 
+# The recovery's goal for the level (settings: hold_buffer_goal)
+if {![info exists hold_buffer_goal]} {
+  fail "flow/$level/settings.tcl sets no hold_buffer_goal"
+}
+puts [format "%-32s %8d" goal $hold_buffer_goal]
+if {$total > $hold_buffer_goal} {
+  fail "$total hold buffers, over the goal of $hold_buffer_goal"
+}
+
 finish hold_buffers

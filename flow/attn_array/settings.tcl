@@ -163,10 +163,21 @@ set clock_max_skew       30
 set clock_insertion_max  595
 set clock_skew_max       100
 
-# Hold is repaired to 15 ps. After routing the flow reads about 6 ps less,
-# and sign-off about 5 ps less again, and flat timing reads hold across a
-# tile edge a few picoseconds worse than the tile's timing model.
-set hold_margin          15
+# Hold is repaired three times: after the tree on placement wires, after the
+# global route, and on the routed layout as sign-off extracts it (8_hold),
+# each time at the ends that miss the margin alone. The margins come from the
+# gaps measured on release 1.1 and on the runs of the recovery
+# (runs/recovery_1.2.rst): the later stages read about 3 ps less than the
+# tree's placement wires, and the router's timer on sign-off's extraction
+# reads about 2 ps less than sign-off. Delay cells pad in place of buffers.
+set hold_margin_cts      3
+set hold_margin_route    3
+set hold_margin_final    2
+set hold_cells           {HB4xp67_ASAP7_75t_R}
+
+# Goal of the recovery of release 1.2 for the hold cells of the final
+# layout (doc/recovery.rst, section 3), checked by make hold-buffers
+set hold_buffer_goal     4000
 
 # =============================================================================
 # Routing

@@ -29,14 +29,14 @@ detailed_placement
 # the SDC can find only once the tree stands, so it is read again.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_timing_modes
 
 # =============================================================================
 # Repair
 # =============================================================================
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin_cts
 detailed_placement
 check_placement
 

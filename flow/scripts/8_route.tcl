@@ -16,16 +16,7 @@ set ::clock_tree_built 1
 # would also pad scan enable's own paths to every scan mux, which neither
 # mode times.
 set shift_mode [expr {[info exists shift_hold_sdc] && $shift_hold_sdc ne ""}]
-if {$shift_mode} {
-  set_mode func
-}
-read_constraints
-if {$shift_mode} {
-  read_sdc -mode shift $shift_hold_sdc
-  define_scene ss_shift -mode shift -liberty [corner_libraries ss]
-  define_scene ff_shift -mode shift -liberty [corner_libraries ff]
-  set_mode func
-}
+read_constraints [expr {$shift_mode ? [list shift $shift_hold_sdc] : {}}] {estimate_parasitics -placement}
 
 # =============================================================================
 # Global route
@@ -59,7 +50,7 @@ if {!$repair_before_route} {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin_route
 
 detailed_placement
 global_route -end_incremental
@@ -70,11 +61,13 @@ set setup_wns [worst_slack -max -corner ss]
 set report [open $reports/8_global_route.rpt w]
 puts $report [format "%-18s %10.1f ps" setup_wns $setup_wns]
 puts $report [format "%-18s %10.1f ps" setup_tns [total_negative_slack -max -corner ss]]
-puts $report [format "%-18s %10.1f ps" hold_wns_ss [worst_slack -min -corner ss]]
-puts $report [format "%-18s %10.1f ps" hold_wns_ff [worst_slack -min -corner ff]]
+foreach corner $corners {
+  puts $report [format "%-18s %10.1f ps" hold_wns_$corner [worst_slack -min -corner $corner]]
+}
 if {$shift_mode} {
-  puts $report [format "%-18s %10.1f ps" shift_hold_ss [worst_slack -min -scene ss_shift]]
-  puts $report [format "%-18s %10.1f ps" shift_hold_ff [worst_slack -min -scene ff_shift]]
+  foreach corner $corners {
+    puts $report [format "%-18s %10.1f ps" shift_hold_$corner [worst_slack -min -scene ${corner}_shift]]
+  }
 }
 close $report
 report_design_area >> $reports/8_global_route.rpt

@@ -2,12 +2,11 @@
 # 9_finish.tcl : fill, final database, netlist and constraints
 # =============================================================================
 
-set corners {ss ff}
+set corners {ss tt ff}
 source flow/scripts/load.tcl
 
-read_stage 8_route
+read_stage 8_hold
 set ::clock_tree_built 1
-read_constraints
 
 # =============================================================================
 # Fill
@@ -65,16 +64,32 @@ write_verilog -remove_cells [concat $fill_cells $tap_cell] $final/$design.v
 # router's patches from the session.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/$design.spef
-foreach corner $corners {
-  read_spef -corner $corner $final/$design.spef
+
+# The constraints follow the parasitics, so that the port budgets' reference
+# registers are chosen on the extracted clock tree, as in sign-off.
+proc read_final_parasitics {} {
+  global final design corners
+  foreach {mode sdc} $::timing_modes {
+    foreach corner $corners {
+      read_spef -corner [scene_name $mode $corner] $final/$design.spef
+    }
+  }
 }
+set shift_mode [expr {[info exists shift_hold_sdc] && $shift_hold_sdc ne ""}]
+read_constraints [expr {$shift_mode ? [list shift $shift_hold_sdc] : {}}] read_final_parasitics
 
 set report [open $reports/9_finish.rpt w]
 puts $report [format "%-18s %10.1f ps" setup_wns [worst_slack -max -corner ss]]
 puts $report [format "%-18s %10.1f ps" setup_tns [total_negative_slack -max -corner ss]]
-puts $report [format "%-18s %10.1f ps" hold_wns_ss [worst_slack -min -corner ss]]
-puts $report [format "%-18s %10.1f ps" hold_wns_ff [worst_slack -min -corner ff]]
+foreach corner $corners {
+  puts $report [format "%-18s %10.1f ps" hold_wns_$corner [worst_slack -min -corner $corner]]
+}
 puts $report [format "%-18s %10.1f ps" hold_tns_ff [total_negative_slack -min -corner ff]]
+if {$shift_mode} {
+  foreach corner $corners {
+    puts $report [format "%-18s %10.1f ps" shift_hold_$corner [worst_slack -min -scene ${corner}_shift]]
+  }
+}
 puts $report [format "%-18s %10d" fillers $fillers]
 close $report
 

@@ -3,8 +3,8 @@
 # =============================================================================
 
 # The session reads the final database as the finish stage does, with the
-# same two corners and the constraints ahead of the parasitics, so that each
-# port's reference register comes out as in the flow.
+# parasitics ahead of the constraints, so that each port's reference register
+# comes out as in the flow and in sign-off.
 set corners {ss ff}
 source flow/scripts/load.tcl
 
@@ -14,29 +14,30 @@ file mkdir $out
 
 read_db $results/final/$design.odb
 set ::clock_tree_built 1
-read_constraints
-
-foreach corner $corners {
-  read_spef -corner $corner $results/final/$design.spef
+proc read_final_parasitics {} {
+  global results design corners
+  foreach corner $corners {
+    read_spef -corner $corner $results/final/$design.spef
+  }
 }
+read_constraints {} read_final_parasitics
 
 # =============================================================================
 # Constraints
 # =============================================================================
 
 # The port budgets name the clock pin of the register nearest the mean clock
-# arrival. Two forms are written. The first, one file a mode, keeps that
-# reference pin as the flow reads it, so that a timer credits the clock path
-# that the pin shares with the launch or capture register, exactly as the flow
-# does. The second, one file a mode and corner, is for a timer that takes no
-# reference pin: each budget is a number at that corner, as the flow times it
-# (inputs launch at the pin's late arrival for setup and its early one for
-# hold, outputs are captured at its early arrival for setup and its late one
-# for hold). Without the shared path's credit it reads up to the derate of
-# that path worse, never better. The driving cell drops its library name,
-# which differs from corner to corner.
-write_sdc -digits 4 $out/$design.$mode.pins.sdc
-
+# arrival at each corner, which differs from corner to corner, as in sign-off
+# and in the flow (constraints/port_reference.tcl). Two forms are written for
+# each corner. The first keeps that reference pin, so that a timer credits the
+# clock path that the pin shares with the launch or capture register, exactly
+# as the flow does. The second is for a timer that takes no reference pin:
+# each budget is a number at that corner, as the flow times it (inputs launch
+# at the pin's late arrival for setup and its early one for hold, outputs are
+# captured at its early arrival for setup and its late one for hold). Without
+# the shared path's credit it reads up to the derate of that path worse, never
+# better. The driving cell drops its library name, which differs from corner
+# to corner.
 proc pin_arrival {pin corner} {
   with_output_to_variable report [list report_arrival -scene $corner -digits 4 $pin]
   if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $report -> early late]} {
@@ -45,36 +46,38 @@ proc pin_arrival {pin corner} {
   return [list $early $late]
 }
 
-set source [open $out/$design.$mode.pins.sdc]
-set lines [split [read $source] "\n"]
-close $source
-
 set delay_form {^(set_(input|output)_delay) (-?[0-9.]+) (.*) -(min|max) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
 
-# Reference-pin form
-set sdc [open $out/$design.$mode.sdc w]
-puts $sdc "# $design, $mode mode, every corner, port budgets at the clock arrival of a named register clock pin"
-set references 0
-foreach line $lines {
-  if {[regexp {^# (generated-by|libraries):} $line]} {
-    continue
-  }
-  if {[regexp {reference_pin} $line]} {
-    if {![regexp $delay_form $line]} {
-      error "unparsed reference: $line"
-    }
-    incr references
-  }
-  regsub {^(set_driving_cell) -library \S+} $line {\1} line
-  puts $sdc $line
-}
-close $sdc
-if {!$references} {
-  error "no port budget names a reference pin in $out/$design.$mode.pins.sdc"
-}
-
-# Numeric form, one file a corner
 foreach corner $corners {
+  set_mode func_$corner
+  write_sdc -digits 4 $out/$design.$mode.$corner.raw.sdc
+  set source [open $out/$design.$mode.$corner.raw.sdc]
+  set lines [split [read $source] "\n"]
+  close $source
+
+  # Reference-pin form
+  set sdc [open $out/$design.$mode.$corner.pin.sdc w]
+  puts $sdc "# $design, $mode mode, [string toupper $corner] corner, port budgets at the clock arrival of a named register clock pin"
+  set references 0
+  foreach line $lines {
+    if {[regexp {^# (generated-by|libraries):} $line]} {
+      continue
+    }
+    if {[regexp {reference_pin} $line]} {
+      if {![regexp $delay_form $line]} {
+        error "unparsed reference: $line"
+      }
+      incr references
+    }
+    regsub {^(set_driving_cell) -library \S+} $line {\1} line
+    puts $sdc $line
+  }
+  close $sdc
+  if {!$references} {
+    error "no port budget names a reference pin in $out/$design.$mode.$corner.raw.sdc"
+  }
+
+  # Numeric form
   set arrivals [dict create]
   set sdc [open $out/$design.$mode.$corner.sdc w]
   puts $sdc "# $design, $mode mode, [string toupper $corner] corner, port budgets at this corner's clock arrival"
@@ -100,6 +103,7 @@ foreach corner $corners {
   }
   close $sdc
 }
+set_mode func_[lindex $corners 0]
 
 # =============================================================================
 # Slack under the original constraints

@@ -26,14 +26,14 @@ foreach lef $macro_lefs {
 # Corners
 # =============================================================================
 
-# Stages up to placement are timed at SS alone, and the last one adds FF
-# for hold.
+# Stages up to placement are timed at SS alone, and the later ones add TT
+# and FF for hold.
 if {![info exists corners]} {
   set corners {ss}
 }
 
 proc corner_libraries {corner} {
-  global platform vt_flavours macro_libs_ss macro_libs_ff
+  global platform vt_flavours macro_libs_ss macro_libs_tt macro_libs_ff
   set code [string toupper $corner]
   set files {}
   foreach flavour $vt_flavours {
@@ -46,15 +46,10 @@ proc corner_libraries {corner} {
   return [concat $files [set macro_libs_$corner]]
 }
 
-if {[llength $corners] > 1} {
-  define_corners {*}$corners
-  foreach corner $corners {
-    foreach lib [corner_libraries $corner] {
-      read_liberty -corner $corner $lib
-    }
-  }
-} else {
-  foreach lib [corner_libraries [lindex $corners 0]] {
+# With several corners, every corner's libraries are read and each scene
+# times with its own (read_constraints).
+foreach corner $corners {
+  foreach lib [corner_libraries $corner] {
     read_liberty $lib
   }
 }
@@ -68,13 +63,28 @@ proc read_stage {stage} {
   read_db $results/$stage.odb
 }
 
-proc read_constraints {} {
-  global platform dont_use_cells route_layers_signal route_layers_clock
-  read_sdc $::env(SDC)
+# The functional mode and, where a stage names them, further modes as
+# {name sdc ...}. With several corners, each corner of each mode is a scene,
+# named after its corner in the functional mode and CORNER_MODE in the others,
+# and has a timing mode of its own: its port budgets then count from the
+# register nearest the mean clock arrival at that corner alone, as sign-off
+# chooses it with one corner loaded (constraints/port_reference.tcl).
+proc scene_name {mode corner} {
+  expr {$mode eq "func" ? $corner : "${corner}_$mode"}
+}
 
-  # The specification's 5% on-chip variation, on top of the SDC's margins
-  set_timing_derate -early 0.95
-  set_timing_derate -late 1.05
+proc read_constraints {{extra_modes {}} {parasitics {}}} {
+  global platform dont_use_cells route_layers_signal route_layers_clock corners
+  set ::timing_modes [concat [list func $::env(SDC)] $extra_modes]
+  set several [expr {[llength $corners] > 1 || [llength $extra_modes]}]
+  if {$several} {
+    foreach {mode sdc} $::timing_modes {
+      foreach corner $corners {
+        set_mode ${mode}_$corner
+        define_scene [scene_name $mode $corner] -mode ${mode}_$corner -liberty [corner_libraries $corner]
+      }
+    }
+  }
 
   source $platform/setRC.tcl
 
@@ -86,6 +96,55 @@ proc read_constraints {} {
   if {[ord::db_has_core_rows]} {
     set_routing_layers -signal $route_layers_signal -clock $route_layers_clock
   }
+
+  # Once the clock tree stands, the port budgets' reference registers are
+  # chosen by their clock arrivals, so the stage's parasitics come first, as
+  # in sign-off, which reads its extraction ahead of the constraints.
+  if {$parasitics ne ""} {
+    uplevel #0 $parasitics
+  }
+  if {$several} {
+    read_timing_modes
+  } else {
+    read_sdc $::env(SDC)
+    mode_derates
+  }
+}
+
+# The specification's 5% on-chip variation, on top of the SDC's margins
+proc mode_derates {} {
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+}
+
+# Each mode's constraints, read again once the clock tree stands
+proc read_timing_modes {} {
+  global corners
+  if {[llength $corners] == 1 && [llength $::timing_modes] == 2} {
+    read_sdc $::env(SDC)
+    return
+  }
+  foreach {mode sdc} $::timing_modes {
+    foreach corner $corners {
+      set ::port_reference_scene [scene_name $mode $corner]
+      read_sdc -mode ${mode}_$corner $sdc
+      set_mode ${mode}_$corner
+      mode_derates
+    }
+  }
+  unset ::port_reference_scene
+  set_mode func_[lindex $corners 0]
+}
+
+# Hold is padded with the kit's delay cells, which the general list of
+# cells bars: each gives about twice a buffer's delay in the same area. The
+# repair pads only the ends under the margin: sign-off reads no coupling,
+# so the router's own padding of ends that meet hold narrowly buys nothing.
+proc repair_hold {margin} {
+  global hold_cells
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  set_dont_use [get_lib_cells $hold_cells]
 }
 
 proc save_stage {stage} {

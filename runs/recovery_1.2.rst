@@ -1,0 +1,96 @@
+.. ===========================================================================
+.. recovery_1.2.rst : record of the area and power recovery runs
+.. ===========================================================================
+
+==========================================
+Runs of the Area and Power Recovery (1.2)
+==========================================
+
+The plan is ``doc/recovery.rst``. Every run below is the folded RTL of this
+release (ECO 1 in the sources), on four threads. A16 to A19 are trials at the
+tree or the global route from one placement of the top (A16's, with the tile
+of 1.0, T6); A20 and A21 rebuild the tile and the top from the sources.
+Counts are the cells named as hold repair in the stage's DEF; area is the
+top's standard cells without fill and taps.
+
+1 Trials at the clock tree
+==========================
+
+Hold cells after the tree stage, same placement (A16's):
+
+====== ======================================================= ========== ========= ========= =========
+Run    Setting                                                 Hold cells Setup SS  Hold FF   Area
+====== ======================================================= ========== ========= ========= =========
+A16    release 1.1 flow: margin 15 ps, BUFx2 and BUFx4          8,806      +53.1     +15.0     n/a
+A17a   no hold repair (deficits read, section 2)                0          +53.1     -38.1     n/a
+A17b   margin 15, delay cells HB1xp67 to HB4xp67 freed          6,396      +53.1     +15.0     n/a
+A17c   margin 3                                                 5,548      +53.1     +6.0      n/a
+A17d   margin 3, HB4xp67 freed                                  3,027      +53.1     +6.0      n/a
+A17e   margin 15, HB4xp67 freed                                 6,368      +53.1     +15.0     n/a
+A17f   margin 3, HB1xp67 to HB4xp67 freed                       3,044      +53.1     +6.0      n/a
+A18    A17d with a mode per corner and TT in the repair         3,030      +28.0     +6.0      n/a
+A19    A17d with a mode per corner, SS and FF in the repair     3,029      +49.6     +6.0      n/a
+====== ======================================================= ========== ========= ========= =========
+
+A16 went on to the finish stage: 12,346 hold buffers (data 7,223, scan in
+4,444), 7,960.3 um2 of cells, flow hold at FF +12.5 ps. A17a gave the
+deficits: at FF 1,356 of 1,517 port registers missed hold (worst -37.6 ps),
+and 3,641 of 10,779 scan inputs were under 15 ps, 358 under 5 ps. At SS the
+port registers were worse still (-44.9 ps): their padding pays for the
+derate of the clock path that they do not share with the reference register.
+A18 showed that TT in the repairs costs setup and buys no hold; it stays out
+of them. With HB1xp67 to HB4xp67 all freed the repair took mostly HB1xp67 and
+HB3xp67, no fewer cells than with HB4xp67 alone, which has the most delay for
+its area.
+
+2 Trials at the global route and after
+======================================
+
+A19 continued from its tree: the global-route stage added 2,216 cells (mostly
+BUFx2) although no end missed its margin. The router's log gave the reason:
+``1381 endpoints meet hold too narrowly for coupling and variation``; it pads
+them unless told to repair only the ends that miss. With ``-hold_missed_only``
+(run A19b) the stage added none: 3,029 cells at the finish, 7,237.3 um2, flow
+setup +50.3 ps, hold +3.9 ps (func) and +3.6 ps (shift) at FF, +11.7 at TT,
++21.7 at SS.
+
+Sign-off's slack, clocks and electrical groups on A19b (``signoff run
+signoff/attn_array.toml --only slack,clocks,electrical``): all passed; setup
++72.8 ps at SS, hold +21.5, +10.5 and +4.7 ps at SS, TT and FF in both modes,
+port skew 14.6 ps, clock skew 25.8 ps. The flow read hold at FF 0.8 ps (func)
+and 1.1 ps (shift) below sign-off. Endpoint by endpoint at FF the gap was
+still wide on a few register-to-register hops between tap groups (flow minus
+sign-off up to +16.4 ps on ``u_norm.u_div_west.g_stage[3].divisor[17]``,
+read +4.7 ps by sign-off, +21 by the flow): the two extractions differ by a
+tenth in capacitance. That gave the hold stage on the open extractor's
+parasitics. On A19b it read FF hold +2.5 ps (sign-off +4.7) and, at its 2 ps
+margin, changed nothing; with a 6 ps margin as a test of the stage it added
+35 cells and rerouted 70 nets without a routing violation.
+
+3 Full rebuilds
+===============
+
+====== =========== ========== ======== ========= =========== ========== ==========
+Run    Level       Hold cells Area     Setup SS  Hold SS/TT/FF  Hold stage  Note
+====== =========== ========== ======== ========= =========== ========== ==========
+T8     attn_tile   194        2,834.1  +27.3     +16.5/+8.4/+4.0 no change  reference before parasitics
+A20    attn_array  2,829      7,204.8  +129.5    +16.4/+7.1/+1.1 46 cells   reference before parasitics
+T9     attn_tile   193        2,833.0  +27.9     +16.7/+8.6/+2.3 no change
+A21    attn_array  2,526      7,162.4  +33.9     +17.7/+8.9/+2.5 30 cells
+====== =========== ========== ======== ========= =========== ========== ==========
+
+Slacks are the flow's at the finish stage (both modes alike). In T8 and A20
+the constraints were read before each stage's parasitics, so the port budgets'
+reference register was chosen on a clock tree without wires: A20's tree stage
+read a port path at +36.5 ps and the global route the same path at over
++120 ps, with another register as reference. From T9 and A21 on, the
+constraints follow the parasitics, as sign-off reads them. A21's hold cells by
+pins fed: data 2,118, scan in 334, logic 61, SRAM pins 13 (1,486 HB4xp67,
+834 BUFx2, 206 BUFx4); T9's: data 173, scan in 20.
+
+The sign-off of T9 and A21 is recorded in section 4 once it has run.
+
+4 Sign-off
+==========
+
+Not run yet at this commit.
