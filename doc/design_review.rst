@@ -364,3 +364,94 @@ unless the ECO plan is named.
      - The row covers every group running when HOLD reaches the sequencer,
        including one accepted after the write.
      - held, race and late-start cases.
+
+5 Review of the Area and Power Recovery
+=======================================
+
+The recovery plan (Area and Power Recovery, sections 1 to 3), its flow
+changes and the figures of its first rebuild (runs A21 and T9) were reviewed
+against the requirements by a reviewer with no part in them, who worked the
+cases below through the plan: hold at SS and TT as well as FF, the shift
+mode's scan-input hops, a correlation that holds at one corner only, a chain
+reorder that the scan and equivalence checks would not see, flat timing
+across tile edges, and the delay cell at SS. The status column says what has
+been done at this commit; a row that names no run is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The hold stage repairs on the open extractor's parasitics, but the
+       finish stage writes the final SPEF with the router's extraction, which
+       then feeds the finish figures, the numeric hand-off constraints and
+       the tile's timing models that the top repairs against.
+     - high
+     - The final SPEF comes from the same extraction as the hold stage's.
+       Open at this commit.
+     - Sign-off of the next rebuild, against the finish figures per scene.
+   * - R2
+     - With tile margins of 3, 3 and 2 ps the tile signs off at +2.4 ps at
+       FF (T9), and flat timing once read hold inside a tile 4 to 6 ps worse
+       than the tile alone, so the flat check could read a miss.
+     - high
+     - Measure first; raise the tile's final margin by the measured flat gap
+       if it is negative. Open at this commit.
+     - make flat-timing at SS and FF on the next rebuild.
+   * - R3
+     - Padding only the ends under a 2 ps margin leaves many ends near 2 ps,
+       while the router's and sign-off's extractions differed by up to
+       +16.4 ps on single register hops (run A19b).
+     - high
+     - The hold stage pads on sign-off's extraction, where the remaining
+       difference is the two timers' (the router read 2.2 ps less on A19b's
+       worst end); measure the gap on the ends under 10 ps and set the final
+       margin to its optimistic tail. Open at this commit.
+     - scripts/hold_correlation.tcl on the next rebuild, ends under 10 ps, at
+       SS, TT and FF in both modes.
+   * - R4
+     - The delay cell adds 34 ps at FF but about 70 ps at SS, and the hold
+       repair may take setup slack down to the setup margin of 0 ps; the tile
+       signed off at +38.0 ps of setup (T9), under its goal of +42.0 ps.
+     - medium
+     - Setup repair aims at a margin that covers the goal; the finish stage's
+       setup is read against the goal. Open at this commit.
+     - Sign-off setup at SS of the next rebuild.
+   * - R5
+     - The hand-off constraints come per corner for SS and FF only, while
+       sign-off also times TT with its own reference register, and the
+       integration notes still describe one file a mode.
+     - medium
+     - Write TT too, and rewrite the integration notes for per-corner files.
+       Open at this commit.
+     - make handoff-check at every mode and corner.
+   * - R6
+     - The route stage chooses the reference register on placement
+       estimates and keeps it after the global route.
+     - low
+     - Read the modes again after the global-route parasitics, before the
+       repair. Open at this commit.
+     - The chosen register per stage and corner, against sign-off's.
+   * - R7
+     - Shift hold equals functional hold at every corner in the reports, so
+       the scan-input hops are never shown, and the tile's flow has no shift
+       mode; a chain reorder would pass the scan shift simulation and the
+       equivalence check, which holds scan enable at 0.
+     - medium
+     - Report the worst hold at the scan inputs per shift scene, give the
+       tile a shift mode in its flow, and keep the chains as stitched
+       (no reorder in this release). Open at this commit.
+     - make scan-shift, and the per-scene report at the scan inputs.
+   * - R8
+     - The option that limits hold padding to the ends that miss belongs to
+       the router alone, yet stands in a flow script; two documents were
+       cited before they existed.
+     - low
+     - The documents stand at this commit; the router-only option moves to
+       tools/. Open for the option.
+     - A search of the flow scripts for router-only options.

@@ -93,4 +93,12 @@ The sign-off of T9 and A21 is recorded in section 4 once it has run.
 4 Sign-off
 ==========
 
-Not run yet at this commit.
+T9's whole sign-off (``signoff run signoff/attn_tile.toml -j 8``): 27 checks
+passed and the goals failed, ``SIGNOFF FAIL attn_tile``. Setup at SS
++38.0 ps against the goal of +42.0 ps (T6: +47.0 ps), on the adder path from
+``g_row[1].g_pe[5].pe.product_q[1]`` to ``g_row[1].row_sum_q[20]``, which
+carries no hold cell; hold at FF +2.4 ps (goal +2.0 ps), cell area 2,833 um2,
+power 6.51 mW at TT (T6: 6.57 mW). The tile's layout was written again during
+the run by a rebuild with unchanged inputs (the stage rules saw a settings
+section change), which gave the same hold-cell count; the run is repeated
+with the next rebuild. The top's sign-off of A21 has not run.
