@@ -30,7 +30,7 @@ place: tile-place top-place
 
 STAGES = 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_place \
          7_cts 8_route 8_hold 9_finish
-COMMON = flow/scripts/load.tcl constraints/port_reference.tcl
+COMMON = flow/scripts/load.tcl constraints/port_reference.tcl tools/hold_repair.tcl
 
 sum     = $(addprefix $(BUILD)/$(1)/sums/,$(addsuffix .sum,$(2)))
 section = $(addprefix $(BUILD)/$(1)/sections/,$(addsuffix .sum,$(2)))
@@ -78,6 +78,16 @@ $(BUILD)/$(1)/8_hold.odb: $(BUILD)/$(1)/8_route.spef \
 $(BUILD)/$(1)/9_finish.odb: $(BUILD)/$(1)/8_hold.odb \
   $(call sum,$(1),flow/scripts/9_finish.tcl) $(call section,$(1),Finish)
 
+# The final parasitics come from the same extractor, and the figures of the
+# final layout are read on them.
+$(BUILD)/$(1)/reports/9_finish.rpt: $(BUILD)/$(1)/9_finish.odb \
+  $(call sum,$(1),flow/scripts/extract.tcl flow/scripts/9_report.tcl)
+	LEVEL=$(1) DEF=$(BUILD)/$(1)/final/$(1).def SPEF=$(BUILD)/$(1)/final/$(1).spef $(OPENROAD) -no_init -exit \
+	  -threads $(THREADS) flow/scripts/extract.tcl > $(BUILD)/$(1)/logs/final_extract.log 2>&1 || \
+	  (tail -20 $(BUILD)/$(1)/logs/final_extract.log; exit 1)
+	$$($(1)_RUN) flow/scripts/9_report.tcl > $(BUILD)/$(1)/logs/9_report.log 2>&1 || \
+	  (tail -20 $(BUILD)/$(1)/logs/9_report.log; exit 1)
+
 # The hold stage reads the routed layout's parasitics from the open
 # extractor, as sign-off extracts them (flow/scripts/extract.tcl).
 $(BUILD)/$(1)/8_route.spef: $(BUILD)/$(1)/8_route.odb $(call sum,$(1),flow/scripts/extract.tcl)
@@ -95,7 +105,7 @@ $(addprefix $(BUILD)/$(1)/,$(addsuffix .odb,$(STAGES))):
 # The merge resolves a relative LEF path from the DEF's folder, where the
 # tile's abstract is not found: the tile then stays empty and the west tiles
 # shift. Every view is therefore passed with an absolute path.
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/9_finish.odb $(call sum,$(1),flow/scripts/gds_merge.py) \
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/reports/9_finish.rpt $(call sum,$(1),flow/scripts/gds_merge.py) \
   $(GDS_MACROS_$(1))
 	$(PYTHON) flow/scripts/gds_merge.py --def $(BUILD)/$(1)/final/$(1).def --top $(1) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -125,8 +135,9 @@ TILE_VIEWS = $(BUILD)/attn_tile/views/attn_tile.lef \
 $(eval $(call level_rules,attn_tile,))
 $(eval $(call level_rules,attn_array,$(TILE_VIEWS)))
 
-# The top's routing stage times the shift mode beside the functional one.
+# The routing stage of each level times the shift mode beside the functional one.
 $(BUILD)/attn_array/8_route.odb: $(call sum,attn_array,constraints/attn_array.shift.sdc)
+$(BUILD)/attn_tile/8_route.odb: $(call sum,attn_tile,constraints/attn_tile.shift.sdc)
 
 tile_stage = $(BUILD)/attn_tile/$(1).odb
 top_stage  = $(BUILD)/attn_array/$(1).odb
@@ -143,7 +154,7 @@ tile-scan-stitch:  $(call tile_stage,5_scan_stitch)
 tile-place:        $(call tile_stage,6_place)
 tile-cts:          $(call tile_stage,7_cts)
 tile-route:        $(call tile_stage,8_route)
-tile-finish:       $(call tile_stage,9_finish)
+tile-finish:       $(BUILD)/attn_tile/reports/9_finish.rpt
 tile-gds:          $(BUILD)/attn_tile/final/attn_tile.gds
 
 tile: tile-gds tile-views
@@ -156,7 +167,7 @@ top-scan-stitch:   $(call top_stage,5_scan_stitch)
 top-place:         $(call top_stage,6_place)
 top-cts:           $(call top_stage,7_cts)
 top-route:         $(call top_stage,8_route)
-top-finish:        $(call top_stage,9_finish)
+top-finish:        $(BUILD)/attn_array/reports/9_finish.rpt
 top-gds:           $(BUILD)/attn_array/final/attn_array.gds
 
 top: tile top-gds
@@ -174,7 +185,7 @@ $(BUILD)/attn_tile/views/attn_tile_slow.lib:    VIEW = slow
 $(BUILD)/attn_tile/views/attn_tile_typical.lib: VIEW = typical
 $(BUILD)/attn_tile/views/attn_tile_fast.lib:    VIEW = fast
 
-$(TILE_VIEWS): $(call tile_stage,9_finish) $(call sum,attn_tile,flow/scripts/views.tcl)
+$(TILE_VIEWS): $(BUILD)/attn_tile/reports/9_finish.rpt $(call sum,attn_tile,flow/scripts/views.tcl)
 	@mkdir -p $(@D) $(BUILD)/attn_tile/logs
 	VIEW=$(VIEW) $(attn_tile_RUN) flow/scripts/views.tcl > $(BUILD)/attn_tile/logs/views_$(VIEW).log 2>&1 || \
 	  (tail -20 $(BUILD)/attn_tile/logs/views_$(VIEW).log; exit 1)
@@ -206,7 +217,7 @@ $(TOP_RESULTS)/views/attn_array_slow.lib:    VIEW = slow
 $(TOP_RESULTS)/views/attn_array_typical.lib: VIEW = typical
 $(TOP_RESULTS)/views/attn_array_fast.lib:    VIEW = fast
 
-$(TOP_VIEWS): $(TOP_RESULTS)/final/attn_array.odb $(call sum,attn_array,flow/scripts/views.tcl)
+$(TOP_VIEWS): $(TOP_RESULTS)/reports/9_finish.rpt $(call sum,attn_array,flow/scripts/views.tcl)
 	@mkdir -p $(@D) $(TOP_RESULTS)/logs
 	VIEW=$(VIEW) LEVEL=attn_array RESULTS=$(TOP_RESULTS) $(PNR) flow/scripts/views.tcl > $(TOP_RESULTS)/logs/views_$(VIEW).log 2>&1 || \
 	  (tail -20 $(TOP_RESULTS)/logs/views_$(VIEW).log; exit 1)
@@ -220,15 +231,15 @@ $(TOP_VIEWS): $(TOP_RESULTS)/final/attn_array.odb $(call sum,attn_array,flow/scr
 # beside them.
 HANDOFF_SDC     ?= $(BUILD)/handoff_sdc_$(RELEASE)
 HANDOFF_MODES    = func shift
-HANDOFF_CORNERS  = ss ff
+HANDOFF_CORNERS  = ss tt ff
 
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_SDC)/$(1).$(mode).$(corner).pin.sdc $(HANDOFF_SDC)/$(1).$(mode).$(corner).sdc))
 
 define handoff_sdc_rule
-$(HANDOFF_SDC)/$(1).%.ss.pin.sdc $(HANDOFF_SDC)/$(1).%.ff.pin.sdc $(HANDOFF_SDC)/$(1).%.ss.sdc \
-  $(HANDOFF_SDC)/$(1).%.ff.sdc $(HANDOFF_SDC)/$(1).%.slack: \
-  $(results_$(1))/final/$(1).odb constraints/$(1).%.sdc flow/scripts/handoff_sdc.tcl $(COMMON) $(2)
+$(HANDOFF_SDC)/$(1).%.ss.pin.sdc $(HANDOFF_SDC)/$(1).%.tt.pin.sdc $(HANDOFF_SDC)/$(1).%.ff.pin.sdc \
+  $(HANDOFF_SDC)/$(1).%.ss.sdc $(HANDOFF_SDC)/$(1).%.tt.sdc $(HANDOFF_SDC)/$(1).%.ff.sdc $(HANDOFF_SDC)/$(1).%.slack: \
+  $(results_$(1))/reports/9_finish.rpt constraints/$(1).%.sdc flow/scripts/handoff_sdc.tcl $(COMMON) $(2)
 	@mkdir -p $$(@D)
 	LEVEL=$(1) RESULTS=$(results_$(1)) MODE=$$* SDC=constraints/$(1).$$*.sdc OUT=$$(@D) \
 	  $$(PNR) flow/scripts/handoff_sdc.tcl > $$(@D)/$(1).$$*.log 2>&1 || (tail -20 $$(@D)/$(1).$$*.log; exit 1)
@@ -378,7 +389,7 @@ check-tile: $(call tile_stage,6_place)
 
 # Hold buffers of each level by the pins that their chains feed, against
 # the level's goal
-hold-buffers: $(call tile_stage,9_finish) $(call top_stage,9_finish)
+hold-buffers: $(BUILD)/attn_tile/reports/9_finish.rpt $(BUILD)/attn_array/reports/9_finish.rpt
 	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/final/attn_tile.def $(CHECK) scripts/count_hold_buffers.tcl
 	LEVEL=attn_array DEF=$(BUILD)/attn_array/final/attn_array.def $(CHECK) scripts/count_hold_buffers.tcl
 

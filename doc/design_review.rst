@@ -374,8 +374,8 @@ against the requirements by a reviewer with no part in them, who worked the
 cases below through the plan: hold at SS and TT as well as FF, the shift
 mode's scan-input hops, a correlation that holds at one corner only, a chain
 reorder that the scan and equivalence checks would not see, flat timing
-across tile edges, and the delay cell at SS. The status column says what has
-been done at this commit; a row that names no run is open.
+across tile edges, and the delay cell at SS. The fix column says what has
+been done; a row that says open is open.
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +392,9 @@ been done at this commit; a row that names no run is open.
        then feeds the finish figures, the numeric hand-off constraints and
        the tile's timing models that the top repairs against.
      - high
-     - The final SPEF comes from the same extraction as the hold stage's.
-       Open at this commit.
+     - The final SPEF comes from the same extraction as the hold stage's,
+       and the finish stage's figures, the timing views and the hand-off read
+       it (flow/scripts/9_report.tcl, from runs T11 and A22 on).
      - Sign-off of the next rebuild, against the finish figures per scene.
    * - R2
      - With tile margins of 3, 3 and 2 ps the tile signs off at +2.4 ps at
@@ -419,16 +420,18 @@ been done at this commit; a row that names no run is open.
        repair may take setup slack down to the setup margin of 0 ps; the tile
        signed off at +38.0 ps of setup (T9), under its goal of +42.0 ps.
      - medium
-     - Setup repair aims at a margin that covers the goal; the finish stage's
-       setup is read against the goal. Open at this commit.
+     - Setup repair after the tree and the global route aims at 50 ps
+       (T10: +51.7 ps on sign-off's extraction for 9 um2 a tile; T11 +52.3,
+       A22 +74.6 at the finish stage).
      - Sign-off setup at SS of the next rebuild.
    * - R5
      - The hand-off constraints come per corner for SS and FF only, while
        sign-off also times TT with its own reference register, and the
        integration notes still describe one file a mode.
      - medium
-     - Write TT too, and rewrite the integration notes for per-corner files.
-       Open at this commit.
+     - The hand-off constraints come for SS, TT and FF, and the read-back
+       covers TT; the integration notes say how the files of 1.2 differ from
+       those of 1.1 that they describe.
      - make handoff-check at every mode and corner.
    * - R6
      - The route stage chooses the reference register on placement
@@ -443,15 +446,15 @@ been done at this commit; a row that names no run is open.
        mode; a chain reorder would pass the scan shift simulation and the
        equivalence check, which holds scan enable at 0.
      - medium
-     - Report the worst hold at the scan inputs per shift scene, give the
-       tile a shift mode in its flow, and keep the chains as stitched
-       (no reorder in this release). Open at this commit.
+     - The tile's flow times the shift mode from the routing stage on (T11),
+       and the chains stay as stitched (no reorder in this release). The
+       report of the worst hold at the scan inputs alone is open.
      - make scan-shift, and the per-scene report at the scan inputs.
    * - R8
      - The option that limits hold padding to the ends that miss belongs to
        the router alone, yet stands in a flow script; two documents were
        cited before they existed.
      - low
-     - The documents stand at this commit; the router-only option moves to
-       tools/. Open for the option.
+     - The documents stand, and the hold repair with the router's option
+       is in tools/hold_repair.tcl.
      - A search of the flow scripts for router-only options.

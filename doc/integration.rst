@@ -17,6 +17,14 @@ ring clock ``ring_clk`` at 100 MHz, which is asynchronous to it, and has two
 modes, functional and scan shift. Signals are routed on M1 to M7, and M8 and
 M9 carry the power mesh and the supply pins.
 
+These notes describe the hand-off of release 1.1. From the recovery of
+release 1.2 on, the port budgets' reference register is chosen at each corner
+as sign-off chooses it, and the constraints come one file a mode and a corner
+for SS, TT and FF: ``LEVEL.MODE.CORNER.pin.sdc`` with the corner's register
+clock pin named, and ``LEVEL.MODE.CORNER.sdc`` with its arrival as a number.
+A timer that loads several corners in one session must give each corner its
+own file.
+
 Every figure here belongs to tile run T6 with top run E1, the layout of
 release 1.1 (runs/release_1.1.rst) that passed sign-off at both levels, and
 each table names the check that gave it. Release 1.1 is the tile of 1.0 with

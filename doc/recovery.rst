@@ -126,6 +126,13 @@ that meet the margin narrowly, for coupling, which sign-off does not model
 miss (``-hold_missed_only``). Hold is padded with HB4xp67_ASAP7_75t_R, freed
 for hold repair alone.
 
+A delay cell that fixes a small miss at FF costs about 70 ps at SS, and a
+tile repaired for setup to 0 ps lost 9 ps of sign-off setup against T6 (run
+T9). Setup repair after the tree and the global route therefore aims at 50 ps,
+which cost 9 um2 a tile (run T10). The finish stage reads its figures, and
+the views and hand-off their parasitics, on the final layout as sign-off's
+extractor gives it.
+
 2.4 Corners
 -----------
 

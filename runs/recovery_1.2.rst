@@ -70,14 +70,14 @@ margin, changed nothing; with a 6 ps margin as a test of the stage it added
 3 Full rebuilds
 ===============
 
-====== =========== ========== ======== ========= =========== ========== ==========
-Run    Level       Hold cells Area     Setup SS  Hold SS/TT/FF  Hold stage  Note
-====== =========== ========== ======== ========= =========== ========== ==========
+====== =========== ========== ======== ========= =============== ========== ============================
+Run    Level       Hold cells Area     Setup SS  Hold SS/TT/FF   Hold stage Note
+====== =========== ========== ======== ========= =============== ========== ============================
 T8     attn_tile   194        2,834.1  +27.3     +16.5/+8.4/+4.0 no change  reference before parasitics
 A20    attn_array  2,829      7,204.8  +129.5    +16.4/+7.1/+1.1 46 cells   reference before parasitics
 T9     attn_tile   193        2,833.0  +27.9     +16.7/+8.6/+2.3 no change
 A21    attn_array  2,526      7,162.4  +33.9     +17.7/+8.9/+2.5 30 cells
-====== =========== ========== ======== ========= =========== ========== ==========
+====== =========== ========== ======== ========= =============== ========== ============================
 
 Slacks are the flow's at the finish stage (both modes alike). In T8 and A20
 the constraints were read before each stage's parasitics, so the port budgets'
@@ -88,7 +88,27 @@ constraints follow the parasitics, as sign-off reads them. A21's hold cells by
 pins fed: data 2,118, scan in 334, logic 61, SRAM pins 13 (1,486 HB4xp67,
 834 BUFx2, 206 BUFx4); T9's: data 173, scan in 20.
 
-The sign-off of T9 and A21 is recorded in section 4 once it has run.
+The review of the recovery (design review, section 5) then asked for the
+final parasitics from the hold stage's extractor (R1), setup repair that
+covers the setup goal (R4), per-corner hand-off constraints with TT (R5), a
+shift mode in the tile's flow (R7) and the router's own option in tools/
+(R8). Setup repair after the tree and the global route was tried on T9's
+placement with a margin of 30 ps (T10a: +46.2 ps of setup on sign-off's
+extraction, 2,840.2 um2) and of 50 ps (T10b: +51.7 ps, 2,841.9 um2, 193 hold
+cells): the setup goal of the tile needs the margin, and it costs 9 um2 a
+tile. With these changes the rebuild gave:
+
+====== =========== ========== ======== ========= =============== ==========
+Run    Level       Hold cells Area     Setup SS  Hold SS/TT/FF   Hold stage
+====== =========== ========== ======== ========= =============== ==========
+T11    attn_tile   194        2,842.0  +52.3     +18.9/+8.5/+2.5 1 cell
+A22    attn_array  2,810      7,260.3  +74.6     +17.5/+9.1/+2.3 10 cells
+====== =========== ========== ======== ========= =============== ==========
+
+From T11 and A22 on, the finish stage's figures are read on the open
+extractor's parasitics of the final layout, as sign-off reads them, and the
+shift mode reads the same worst hold as the functional one at each corner at
+both levels.
 
 4 Sign-off
 ==========

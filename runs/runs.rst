@@ -44,6 +44,17 @@ A13    attn_array GDS              +25.8     0        +12.1    0         0     7
 A14    attn_array GDS              +25.1     0        +9.7     0         0     7,755.6      closure.rst
 A15    attn_array GDS              +40.5     0        +11.1    0         0     7,743.4      closure.rst
 E1     attn_array ECO to GDS       +40.5     0        +11.1    n/a       0     7,746.1      eco_1.rst
+A16    attn_array GDS              +38.1     0        +12.5    0         0     7,960.3      recovery_1.2.rst
+A17    attn_array clock tree       +53.1     0        +6.0     n/a       n/a   n/a          recovery_1.2.rst
+A18    attn_array clock tree       +28.0     0        +6.0     n/a       n/a   n/a          recovery_1.2.rst
+A19    attn_array GDS              +50.3     0        +3.9     0         0     7,237.3      recovery_1.2.rst
+T8     attn_tile  GDS              +27.3     0        +4.0     0         0     2,834.1      recovery_1.2.rst
+A20    attn_array GDS              +129.5    0        +1.1     0         0     7,204.8      recovery_1.2.rst
+T9     attn_tile  GDS              +27.9     0        +2.3     0         0     2,833.0      recovery_1.2.rst
+A21    attn_array GDS              +33.9     0        +2.5     0         0     7,162.4      recovery_1.2.rst
+T10    attn_tile  hold stage       +51.7     0        +2.2     0         0     2,841.9      recovery_1.2.rst
+T11    attn_tile  GDS              +52.3     0        +2.5     0         0     2,842.0      recovery_1.2.rst
+A22    attn_array GDS              +74.6     0        +2.3     0         0     7,260.3      recovery_1.2.rst
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 
 The hold figures are the unpadded port paths of an ideal clock and are not
@@ -90,3 +101,11 @@ once they arrive. The reader of the layout flow takes no parameter override
 on an instance, so runs A1 to A5 read a copy of the netlist with the override
 on the sixteen tile instances taken out. From A6 on, synthesis writes the
 instances plain and the flow reads its netlist as it stands.
+
+A16 to A22 and T8 to T11 belong to the recovery of release 1.2 and carry
+ECO 1 in the sources. Their hold is the flow's at FF after the clock tree
+(A17, A18) or at the finish stage, and their area the level's standard cells
+without fill and taps. A17 stands for six trials of the hold repair at the
+tree on one placement (runs/recovery_1.2.rst, section 1). From T11 and A22 on
+the finish stage reads its figures on the open extractor's parasitics, as
+sign-off does; before, on the router's own extraction.

@@ -40,7 +40,7 @@ set timer [expr {[info commands read_lef] ne "" ? "router" : "open"}]
 # Libraries of the corner
 # =============================================================================
 
-if {$corner ni {ss ff}} {
+if {$corner ni {ss tt ff}} {
   fail "no corner $corner"
 }
 set code [string toupper $corner]
@@ -54,7 +54,7 @@ foreach vt {LVT SLVT RVT} {
 # The top holds the SRAM, whose model is typical only, and the tile's view
 # of the corner.
 if {$level eq "attn_array"} {
-  set view [dict get {ss slow ff fast} $corner]
+  set view [dict get {ss slow tt typical ff fast} $corner]
   read_liberty [need $platform/lib/NLDM/fakeram_256x64.lib]
   read_liberty [need $handoff/attn_tile/attn_tile_$view.lib]
 }
@@ -128,7 +128,7 @@ while {[gets $file line] >= 0} {
 close $file
 
 # In functional mode the finish stage's report gives setup at SS and hold at
-# both corners, rounded to 0.1 ps.
+# each corner, rounded to 0.1 ps.
 if {$mode eq "func"} {
   if {![info exists ::env(FLOW_REPORT)]} {
     fail "FLOW_REPORT is not set"
@@ -141,7 +141,7 @@ if {$mode eq "func"} {
     }
   }
   close $file
-  foreach {key check key_corner} {setup_wns setup ss hold_wns_ss hold ss hold_wns_ff hold ff} {
+  foreach {key check key_corner} {setup_wns setup ss hold_wns_ss hold ss hold_wns_tt hold tt hold_wns_ff hold ff} {
     if {![dict exists $reported $key]} {
       fail "$::env(FLOW_REPORT): no $key figure"
     }

@@ -170,6 +170,11 @@ set clock_skew_max       100
 # (runs/recovery_1.2.rst): the later stages read about 3 ps less than the
 # tree's placement wires, and the router's timer on sign-off's extraction
 # reads about 2 ps less than sign-off. Delay cells pad in place of buffers.
+# Setup repair after the tree and the global route aims 50 ps beyond 0: the
+# recovery's goals ask sign-off's setup at SS to stay within 5 ps of 1.1's,
+# and a tile repaired to 0 lost 9 ps there against T6 (run T9; run T10 with
+# this margin read +51.7 ps on sign-off's extraction for 9 um2 more cells).
+set setup_margin_routed  50
 set hold_margin_cts      3
 set hold_margin_route    3
 set hold_margin_final    2

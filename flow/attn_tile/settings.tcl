@@ -123,6 +123,11 @@ set clock_skew_max       40
 # (runs/recovery_1.2.rst): the later stages read about 3 ps less than the
 # tree's placement wires, and the router's timer on sign-off's extraction
 # reads about 2 ps less than sign-off. Delay cells pad in place of buffers.
+# Setup repair after the tree and the global route aims 50 ps beyond 0: the
+# recovery's goals ask sign-off's setup at SS to stay within 5 ps of 1.1's,
+# and a tile repaired to 0 lost 9 ps there against T6 (run T9; run T10 with
+# this margin read +51.7 ps on sign-off's extraction for 9 um2 more cells).
+set setup_margin_routed  50
 set hold_margin_cts      3
 set hold_margin_route    3
 set hold_margin_final    2
@@ -139,6 +144,9 @@ set hold_buffer_goal     300
 # Detailed routing starts only within about 2% of the period at global
 # route. ASAP7 has no antenna rules, so no diode is named.
 set route_adjustments    {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+# The routing stage and the later ones time the shift mode beside the
+# functional one, so that the scan-input hops are repaired in their own mode.
+set shift_hold_sdc       constraints/attn_tile.shift.sdc
 set route_wns_floor      -25
 set route_seed           0
 set antenna_diode        {}

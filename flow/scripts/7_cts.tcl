@@ -35,7 +35,7 @@ read_timing_modes
 # Repair
 # =============================================================================
 
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin_routed
 repair_hold $hold_margin_cts
 detailed_placement
 check_placement

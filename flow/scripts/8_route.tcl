@@ -49,7 +49,7 @@ global_route -start_incremental
 if {!$repair_before_route} {
   repair_design
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin_routed
 repair_hold $hold_margin_route
 
 detailed_placement

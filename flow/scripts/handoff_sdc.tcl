@@ -5,7 +5,7 @@
 # The session reads the final database as the finish stage does, with the
 # parasitics ahead of the constraints, so that each port's reference register
 # comes out as in the flow and in sign-off.
-set corners {ss ff}
+set corners {ss tt ff}
 source flow/scripts/load.tcl
 
 set mode $::env(MODE)

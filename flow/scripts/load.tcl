@@ -136,16 +136,9 @@ proc read_timing_modes {} {
   set_mode func_[lindex $corners 0]
 }
 
-# Hold is padded with the kit's delay cells, which the general list of
-# cells bars: each gives about twice a buffer's delay in the same area. The
-# repair pads only the ends under the margin: sign-off reads no coupling,
-# so the router's own padding of ends that meet hold narrowly buys nothing.
-proc repair_hold {margin} {
-  global hold_cells
-  unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $margin -hold_missed_only
-  set_dont_use [get_lib_cells $hold_cells]
-}
+# Hold repair with the kit's delay cells, at the ends that miss the margin
+# alone (repair_hold, with the router's own options, comes with the tools)
+source tools/hold_repair.tcl
 
 proc save_stage {stage} {
   global results
