@@ -122,3 +122,26 @@ power 6.51 mW at TT (T6: 6.57 mW). The tile's layout was written again during
 the run by a rebuild with unchanged inputs (the stage rules saw a settings
 section change), which gave the same hold-cell count; the run is repeated
 with the next rebuild. The top's sign-off of A21 has not run.
+
+T11's whole sign-off (``signoff run signoff/attn_tile.toml -j 8``) passed
+every check and both goals but the record: setup at SS +74.4 ps (goal
++42.0 ps), hold at FF +2.5 ps (goal +2.0 ps), cell area 2,842 um2, power
+6.556 mW at TT; the record check failed because setup had moved from 1.1's
+recorded +47.0 ps by more than its 23.5 ps tolerance. The tile and the top
+are then run whole with ``--record`` (section 5).
+
+The own checks of A22 with T11 (``make flat-timing clock-tree scan-shift
+xcheck``) passed:
+
+- flat timing at SS: setup +74.0 ps, hold +17.5 ps; every accumulator loop
+  +226.0 ps or more (1.1: +150.0 ps), edge loops +231.5 ps or more (1.1:
+  +185.1 ps); at FF setup +287.1 ps, hold +2.2 ps
+  (``u_seq.group_key_scale[1]``), loops +665.3 ps or more;
+- clock tree: clk insertion 401.7, 306.2 and 253.1 ps at SS, TT and FF with
+  skew 25.0, 20.8 and 19.2 ps (limits 595 and 100 ps); ring_clk 73.1, 53.1
+  and 42.3 ps, skew 1.8, 1.7 and 1.7 ps;
+- scan shift through all 37 chains (chain 36: 186 flops on ring_clk; 10,779
+  top flip-flops on chains, as many as in the netlist; tiles 1,228 and
+  1,229 a chain);
+- the four-state run of the RTL and both netlists.
+
