@@ -145,3 +145,59 @@ xcheck``) passed:
   1,229 a chain);
 - the four-state run of the RTL and both netlists.
 
+
+5 Sign-off of the Rebuild
+=========================
+
+Both levels of A22 with T11 were then run whole with ``--record`` (``signoff
+run signoff/attn_tile.toml -j 10 --record``, then ``make tile-run-current``
+and ``signoff run signoff/attn_array.toml -j 10 --record``), from the
+working build of this commit's flow: ``SIGNOFF PASS attn_tile: 27 passed``
+and ``SIGNOFF PASS attn_array: 29 passed``, the record written into
+``runs/signoff.csv`` (the ECO top's rows of release 1.1 stay at its commit).
+This is not the release run: a fresh clone, the hand-off and its read-back
+are still to come.
+
+============================== ================ ================ ==================
+Figure                         1.1              1.2 (A22, T11)   Goal
+============================== ================ ================ ==================
+Top hold cells                 9,543            2,810            at most 4,000
+Tile hold cells                733              194              at most 300
+Top cell area                  7,746.1 um2      7,260.3 um2      at most 7,400 um2
+Tile cell area                 2,881.2 um2      2,842.0 um2
+Top placed cells               51,245           44,804
+Top utilization (sign-off)     84.3%            83.8%
+Block power at TT              143.44 mW        142.07 mW        at most 143.44 mW
+Tile power at TT               6.570 mW         6.556 mW
+Top cells' own power           30.33 mW         29.17 mW
+SRAMs and tiles (macro power)  117.95 mW        117.73 mW
+Top setup at SS                +50.5 ps         +74.8 ps         at least +45.5 ps
+Tile setup at SS               +47.0 ps         +74.4 ps         at least +42.0 ps
+Top hold SS / TT / FF          +36.2/+19.3/+5.2 +17.6/+9.2/+2.3  FF at least +2.0
+Tile hold SS / TT / FF         +28.7/+17.3/+9.2 +18.9/+8.5/+2.5  FF at least +2.0
+Flat hold at FF (own check)    +10.4 ps         +2.2 ps          at least +2.0 ps
+Flow minus sign-off, FF hold   +5.9 top, +1.2   0.0 top, 0.0     within 2 ps
+                               tile             tile
+Mutants, top (all, control)    100.0%, 80.0%    100.0%, 80.0%
+Mutants, tile (all, control)   96.7%, 70.0%     96.7%, 70.0%
+============================== ================ ================ ==================
+
+The shift mode reads the same figures as the functional one at every corner
+on both levels, in the flow and in sign-off (setup in shift mode: +972.4 ps
+at SS on the top). Power: the plan predicted about 2 mW less (141.4 mW); the
+run gave 1.37 mW less. The hold cells of the top draw 0.47 mW against
+1.77 mW in 1.1, and the top's other cells 0.13 mW more; the tiles save
+0.013 mW each. The top's clock check read an insertion of 359.3 ps, skew
+19.5 ps and port skew 12.0 ps; DRC ran on 208 of 1,040 windows as in 1.1.
+The top's hold at FF, +2.3 ps, is the figure that its goal binds closest;
+the finish stage's figure is the same.
+
+Which idea gave what, on the same netlist and placement (section 1): the
+margin of 15 ps down to 3 ps took 3,258 cells, the delay cell 2,410 at
+15 ps and 2,521 more at 3 ps, padding only the ends that miss saved the
+2,216 cells of the global route, and the hold stage on sign-off's extraction
+added 10 cells where the router's own extraction had left FF hold 2.3 ps
+short of sign-off's reading. What failed on the way: TT in the repairs (A18,
+25 ps of setup lost), choosing the reference register before the parasitics
+(A20, a port path read 90 ps apart from stage to stage), and setup repair to
+0 ps (T9, setup 9 ps under T6).

@@ -1,45 +1,30 @@
 name,figure,value
 attn_array,bench_group_cycles,1247
 attn_array,bench_last_beat_cycles,1471
-attn_array,cell_area_um2,7743.39
+attn_array,cell_area_um2,7260.33
 attn_array,core_area_um2,96039.3
 attn_array,die_area_um2,97753.9
 attn_array,excepted_endpoints,404
 attn_array,exceptions,10
-attn_array,hold_slack_ns,0.00516
+attn_array,hold_slack_ns,0.00228
 attn_array,max_delays_ns,1.176
 attn_array,period_ns,1.176
-attn_array,power_mw,143.44
-attn_array,setup_slack_ns,0.050477
-attn_array,synth_cells,33508
-attn_array,timed_endpoints,51510
-attn_array,wire_length_um,284106
-attn_array_eco,bench_group_cycles,1247
-attn_array_eco,bench_last_beat_cycles,1471
-attn_array_eco,cell_area_um2,7746.12
-attn_array_eco,core_area_um2,96039.3
-attn_array_eco,die_area_um2,97753.9
-attn_array_eco,excepted_endpoints,404
-attn_array_eco,exceptions,10
-attn_array_eco,hold_slack_ns,0.005172
-attn_array_eco,max_delays_ns,1.176
-attn_array_eco,period_ns,1.176
-attn_array_eco,power_mw,143.441
-attn_array_eco,setup_slack_ns,0.050473
-attn_array_eco,synth_cells,33756
-attn_array_eco,timed_endpoints,51522
-attn_array_eco,wire_length_um,284556
+attn_array,power_mw,142.068
+attn_array,setup_slack_ns,0.074776
+attn_array,synth_cells,33599
+attn_array,timed_endpoints,51522
+attn_array,wire_length_um,277335
 attn_tile,bench_group_cycles,1247
 attn_tile,bench_last_beat_cycles,1471
-attn_tile,cell_area_um2,2881.23
+attn_tile,cell_area_um2,2841.98
 attn_tile,core_area_um2,4340.17
 attn_tile,die_area_um2,4483.64
 attn_tile,excepted_endpoints,0
 attn_tile,exceptions,2
-attn_tile,hold_slack_ns,0.009163
+attn_tile,hold_slack_ns,0.002471
 attn_tile,period_ns,1.176
-attn_tile,power_mw,6.56951
-attn_tile,setup_slack_ns,0.04702
+attn_tile,power_mw,6.5561
+attn_tile,setup_slack_ns,0.074446
 attn_tile,synth_cells,18211
 attn_tile,timed_endpoints,10372
-attn_tile,wire_length_um,103497
+attn_tile,wire_length_um,102534
