@@ -201,3 +201,10 @@ short of sign-off's reading. What failed on the way: TT in the repairs (A18,
 25 ps of setup lost), choosing the reference register before the parasitics
 (A20, a port path read 90 ps apart from stage to stage), and setup repair to
 0 ps (T9, setup 9 ps under T6).
+
+``make handoff`` and ``make handoff-check`` then ran on the same working
+build: 38 files with SHA256SUMS, the constraints now one file a mode and a
+corner for SS, TT and FF in both forms, and the read-back passed (exit 0; 34
+sessions judged and passed, the tile's shift mode in the open timer shown and
+not judged as before, the top's abstract and timing views agreeing in the
+wrapper). This is a check of the new hand-off, not the release's hand-off.
