@@ -411,10 +411,14 @@ been done; a row that says open is open.
      - high
      - The hold stage pads on sign-off's extraction, where the remaining
        difference is the two timers' (the router read 2.2 ps less on A19b's
-       worst end); measure the gap on the ends under 10 ps and set the final
-       margin to its optimistic tail. Open at this commit.
-     - scripts/hold_correlation.tcl on the next rebuild, ends under 10 ps, at
-       SS, TT and FF in both modes.
+       worst end). Measured on A22 and T11 at FF in the functional mode: on
+       the ends that the flow reads under 10 ps the flow is at most 0.59 ps
+       more optimistic than sign-off (SRAM pins; port registers 0.21 ps,
+       register hops 0.05 ps, scan inputs 0.05 ps; tile 0.04 ps), within the
+       final margin of 2 ps. SS and TT, and the shift mode, are not measured
+       end by end.
+     - scripts/hold_correlation.tcl on A22 and T11 at FF (runs/recovery_1.2.rst,
+       section 5).
    * - R4
      - The delay cell adds 34 ps at FF but about 70 ps at SS, and the hold
        repair may take setup slack down to the setup margin of 0 ps; the tile

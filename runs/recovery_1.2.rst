@@ -208,3 +208,23 @@ corner for SS, TT and FF in both forms, and the read-back passed (exit 0; 34
 sessions judged and passed, the tile's shift mode in the open timer shown and
 not judged as before, the top's abstract and timing views agreeing in the
 wrapper). This is a check of the new hand-off, not the release's hand-off.
+
+Endpoint by endpoint at FF in the functional mode (``scripts/hold_correlation.tcl``
+on the final layouts and on sign-off's, then ``hold_correlation.py``'s
+join), the flow's finish figures against sign-off's, flow minus sign-off:
+
+============ ============= ======================== =============================
+Level        Class         all ends: min/median/max ends under 10 ps in the flow
+============ ============= ======================== =============================
+Top          port register -13.0 / +0.2 / +0.3      37 ends, at most +0.21 ps
+Top          scan input    -0.1 / 0.0 / +0.3        311 ends, at most +0.05 ps
+Top          register hop  -20.0 / 0.0 / +5.8       24 ends, at most +0.05 ps
+Top          SRAM and tile -8.7 / 0.0 / +0.8        49 ends, at most +0.59 ps
+Tile         port register -6.3 / -0.4 / +4.9       69 ends, at most -0.39 ps
+Tile         scan input    -0.4 / 0.0 / +0.1        205 ends, at most +0.04 ps
+============ ============= ======================== =============================
+
+The ends that bind differ by under 0.6 ps between the two, within the hold
+stage's margin of 2 ps; the wide gaps are on ends with tens of picoseconds in
+hand. SS, TT and the shift mode were not compared end by end.
+
