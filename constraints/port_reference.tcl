@@ -23,7 +23,10 @@ proc port_reference {clock} {
   set times {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [$pin instance]
-    if {[get_property $cell is_macro]} {
+    # The SRAMs are memories, not macros, to the timer. Sign-off chose a
+    # flop at every corner (runs A22 and T11), and the flow picked an SRAM's
+    # clock pin at FF while it stood among the candidates.
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
       continue
     }
     # Clock gates and dividers drive clocks and are no sinks of the tree.

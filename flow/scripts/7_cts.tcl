@@ -30,6 +30,7 @@ detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_timing_modes
+report_port_references $reports/7_cts_reference.rpt
 
 # =============================================================================
 # Repair

@@ -20,6 +20,7 @@ proc read_routed_parasitics {} {
   }
 }
 read_constraints [expr {$shift_mode ? [list shift $shift_hold_sdc] : {}}] read_routed_parasitics
+report_port_references $reports/8_hold_reference.rpt
 set scenes {}
 foreach {mode sdc} $::timing_modes {
   foreach corner $corners {

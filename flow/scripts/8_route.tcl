@@ -41,6 +41,13 @@ file delete $reports/8_route_congestion.rpt
 global_route -congestion_report_file $reports/8_route_congestion.rpt
 estimate_parasitics -global_routing
 
+# The reference registers were chosen on the placement's estimates; they are
+# chosen again on the global routes' parasitics before the repair. A fresh
+# reading replaces the earlier budgets: on T11's and A22's routed layouts the
+# modes read again gave the same slack as a session that read them once.
+read_timing_modes
+report_port_references $reports/8_route_reference.rpt
+
 # =============================================================================
 # Repair on global routes
 # =============================================================================

@@ -24,6 +24,7 @@ proc read_final_parasitics {} {
 }
 set shift_mode [expr {[info exists shift_hold_sdc] && $shift_hold_sdc ne ""}]
 read_constraints [expr {$shift_mode ? [list shift $shift_hold_sdc] : {}}] read_final_parasitics
+report_port_references $reports/9_finish_reference.rpt
 
 set report [open $reports/9_finish.rpt w]
 puts $report [format "%-18s %10.1f ps" setup_wns [worst_slack -max -corner ss]]
@@ -35,6 +36,24 @@ puts $report [format "%-18s %10.1f ps" hold_tns_ff [total_negative_slack -min -c
 if {$shift_mode} {
   foreach corner $corners {
     puts $report [format "%-18s %10.1f ps" shift_hold_$corner [worst_slack -min -scene ${corner}_shift]]
+  }
+}
+
+# Hold at the scan inputs alone, in each mode and corner: in the shift mode
+# these are the chains' register-to-register hops, which the level's worst
+# figure does not show while some other end binds.
+set scan_inputs [get_pins -quiet */SI]
+if {![llength $scan_inputs]} {
+  error "no scan input found in $design"
+}
+foreach {mode sdc} $::timing_modes {
+  foreach corner $corners {
+    set scene [scene_name $mode $corner]
+    set path [lindex [find_timing_paths -to $scan_inputs -path_delay min -scene $scene -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "no timed path ends at a scan input in scene $scene"
+    }
+    puts $report [format "%-18s %10.1f ps" scan_in_hold_$scene [get_property $path slack]]
   }
 }
 set fillers 0

@@ -136,6 +136,18 @@ proc read_timing_modes {} {
   set_mode func_[lindex $corners 0]
 }
 
+# The register that each scene's port budgets count from, as chosen at the
+# last reading of the modes, for comparison with sign-off's choice
+proc report_port_references {path} {
+  set file [open $path w]
+  puts $file [join {scene clock reference_pin} \t]
+  foreach key [lsort [array names ::port_reference_chosen]] {
+    lassign [split $key ,] scene clock
+    puts $file [join [list $scene $clock $::port_reference_chosen($key)] \t]
+  }
+  close $file
+}
+
 # Hold repair with the kit's delay cells, at the ends that miss the margin
 # alone (repair_hold, with the router's own options, comes with the tools)
 source tools/hold_repair.tcl
