@@ -115,7 +115,8 @@ def compare(level, mode, flow, signoff):
         print(f"\n{level} {mode} {corner}: worst hold flow {min(v[0] for v in here.values()):.1f} ps, "
               f"sign-off {min(v[0] for v in there.values()):.1f} ps; endpoints flow {len(here)}, sign-off {len(there)}, "
               f"joined {len(here.keys() & there.keys())}")
-        print(f"  {'class':22} {'count':>6} {'flow-so min  median     max':>25} {'so worst':>8} " + " ".join(f"<{bar:<4}" for bar in BARS))
+        print(f"  {'class':22} {'count':>6} {'flow-so min  median     max':>25} {'so worst':>8} " + " ".join(f"<{bar:<4}" for bar in BARS)
+              + "  flow<10: ends, flow-so max")
         for name in CLASSES:
             ends = [end for end, row in there.items() if row[1] == name]
             if not ends:
@@ -123,7 +124,11 @@ def compare(level, mode, flow, signoff):
             gaps = [here[end][0] - there[end][0] for end in ends if end in here]
             slacks = [there[end][0] for end in ends]
             under = " ".join(f"{sum(s < bar for s in slacks):5d}" for bar in BARS)
-            print(f"  {name:22} {len(ends):6d} {spread(gaps):>25} {min(slacks):8.1f} {under}")
+            # Where the flow reads under 10 ps, the repair trusts it: a positive
+            # gap there is the flow's optimism on the ends that bind.
+            near = [here[end][0] - there[end][0] for end in ends if end in here and here[end][0] < 10]
+            tail = f"{len(near):6d} {max(near):+7.2f}" if near else f"{0:6d}       -"
+            print(f"  {name:22} {len(ends):6d} {spread(gaps):>25} {min(slacks):8.1f} {under}  {tail}")
 
 
 def buffer_report(level, netlist, macros, signoff):

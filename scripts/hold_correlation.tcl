@@ -25,8 +25,10 @@ proc note_reference {command operation} {
     if {[info exists ::port_reference_scene]} {
       set mode [expr {[string match *_shift $::port_reference_scene] ? "shift" : "func"}]
       dict set ::references $mode,$::port_reference_scene $clock [get_full_name $pin]
+      dict set ::references $mode $clock [get_full_name $pin]
+    } else {
+      dict set ::references $::loading $clock [get_full_name $pin]
     }
-    dict set ::references $::loading $clock [get_full_name $pin]
   }
 }
 trace add execution set_input_delay enter note_reference
