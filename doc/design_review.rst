@@ -411,14 +411,18 @@ been done; a row that says open is open.
      - high
      - The hold stage pads on sign-off's extraction, where the remaining
        difference is the two timers' (the router read 2.2 ps less on A19b's
-       worst end). Measured on A22 and T11 at FF in the functional mode: on
-       the ends that the flow reads under 10 ps the flow is at most 0.59 ps
-       more optimistic than sign-off (SRAM pins; port registers 0.21 ps,
-       register hops 0.05 ps, scan inputs 0.05 ps; tile 0.04 ps), within the
-       final margin of 2 ps. SS and TT, and the shift mode, are not measured
-       end by end.
-     - scripts/hold_correlation.tcl on A22 and T11 at FF (runs/recovery_1.2.rst,
-       section 5).
+       worst end). On A22 and T11 at FF in the functional mode, on the ends
+       that the flow reads under 10 ps, the flow was at most 0.59 ps more
+       optimistic than sign-off, at the SRAM pins, whose clock pin the flow
+       had taken as the reference (R6). On the release run (T12, A23), in
+       both modes at SS, TT and FF, it is at most +0.06 ps in the top and
+       +0.40 ps in the tile, where the flow's reference register at FF is
+       not sign-off's: both lie within 0.02 ps of the mean arrival, but
+       sign-off's arrives 0.36 ps earlier on its early edge. Every figure
+       lies within the final margin of 2 ps.
+     - scripts/hold_correlation.tcl and hold_correlation.py on the release
+       run's final layouts and sign-off's, every mode and corner
+       (runs/release_1.2.rst, section 5).
    * - R4
      - The delay cell adds 34 ps at FF but about 70 ps at SS, and the hold
        repair may take setup slack down to the setup margin of 0 ps; the tile
@@ -441,9 +445,20 @@ been done; a row that says open is open.
      - The route stage chooses the reference register on placement
        estimates and keeps it after the global route.
      - low
-     - Read the modes again after the global-route parasitics, before the
-       repair. Open at this commit.
-     - The chosen register per stage and corner, against sign-off's.
+     - The route stage reads the modes again on the global routes'
+       parasitics before its repair; a second reading replaces the budgets
+       of the first (on A22's and T11's routed layouts it gave the same
+       slack as one reading on those parasitics, where keeping the placement
+       choice read the tile's setup 1.9 ps better). The SRAMs' clock pins,
+       which the timer takes as memories and not as macros, left the
+       candidates: on A22 the flow had chosen an SRAM's clock pin at FF
+       where sign-off chose a flop. Each stage writes its choice per scene
+       (reports/STAGE_reference.rpt).
+     - scripts/reference_report.py on the release run (T12, A23): the
+       finish stage chose sign-off's register in 10 of the top's 12 scenes
+       and clocks and in 4 of the tile's 6; the others are at FF, within
+       0.02 ps of sign-off's in mean arrival (runs/release_1.2.rst,
+       section 5).
    * - R7
      - Shift hold equals functional hold at every corner in the reports, so
        the scan-input hops are never shown, and the tile's flow has no shift
@@ -452,8 +467,11 @@ been done; a row that says open is open.
      - medium
      - The tile's flow times the shift mode from the routing stage on (T11),
        and the chains stay as stitched (no reorder in this release). The
-       report of the worst hold at the scan inputs alone is open.
-     - make scan-shift, and the per-scene report at the scan inputs.
+       finish report gives the worst hold at the scan inputs alone in each
+       mode and corner (scan_in_hold_SCENE in reports/9_finish.rpt).
+     - make scan-shift, and the finish report of the release run: scan
+       inputs at SS, TT and FF +18.7, +8.3 and +2.8 ps in the tile and
+       +19.9, +8.9 and +2.7 ps in the top, in both modes.
    * - R8
      - The option that limits hold padding to the ends that miss belongs to
        the router alone, yet stands in a flow script; two documents were

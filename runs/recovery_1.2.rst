@@ -169,7 +169,7 @@ Top placed cells               51,245           44,804
 Top utilization (sign-off)     84.3%            83.8%
 Block power at TT              143.44 mW        142.07 mW        at most 143.44 mW
 Tile power at TT               6.570 mW         6.556 mW
-Top cells' own power           30.33 mW         29.17 mW
+Top cells' own power           25.49 mW         24.34 mW
 SRAMs and tiles (macro power)  117.95 mW        117.73 mW
 Top setup at SS                +50.5 ps         +74.8 ps         at least +45.5 ps
 Tile setup at SS               +47.0 ps         +74.4 ps         at least +42.0 ps
@@ -181,6 +181,11 @@ Flow minus sign-off, FF hold   +5.9 top, +1.2   0.0 top, 0.0     within 2 ps
 Mutants, top (all, control)    100.0%, 80.0%    100.0%, 80.0%
 Mutants, tile (all, control)   96.7%, 70.0%     96.7%, 70.0%
 ============================== ================ ================ ==================
+
+The row of the top cells' own power gave 30.33 and 29.17 mW at first, sums
+over every instance of the power report that also counted the tiles' and
+SRAMs' own instance figures (4.83 mW); the figures above are the block's
+power less the macro power, as sign-off states both.
 
 The shift mode reads the same figures as the functional one at every corner
 on both levels, in the flow and in sign-off (setup in shift mode: +972.4 ps
@@ -226,5 +231,99 @@ Tile         scan input    -0.4 / 0.0 / +0.1        205 ends, at most +0.04 ps
 
 The ends that bind differ by under 0.6 ps between the two, within the hold
 stage's margin of 2 ps; the wide gaps are on ends with tens of picoseconds in
-hand. SS, TT and the shift mode were not compared end by end.
+hand. SS, TT and the shift mode are compared in section 6.
+
+6 Release Rebuild
+=================
+
+The review's R6 asked for the port budgets' reference registers to be
+chosen again on the global routes' parasitics. Reading the modes again on
+A22's and T11's routed layouts gave the same slack as a session that read
+them once on those parasitics, so a second reading replaces the budgets of
+the first; keeping the placement's choice read the tile's setup 1.9 ps
+better. The same probe showed that the flow took an SRAM's clock pin as the
+reference at FF, since the timer flags the SRAMs as memories and not as
+macros; sign-off chose a flop there. Both were fixed in the flow (route stage
+and constraints/port_reference.tcl), and the tile and the top were rebuilt as
+T12 and A23:
+
+====== =========== ========== ======== ========= =============== ==========
+Run    Level       Hold cells Area     Setup SS  Hold SS/TT/FF   Hold stage
+====== =========== ========== ======== ========= =============== ==========
+T12    attn_tile   193        2,842.4  +52.1     +18.7/+8.3/+2.8 no change
+A23    attn_array  2,323      7,234.9  +58.8     +14.3/+6.6/+2.2 70 cells
+====== =========== ========== ======== ========= =============== ==========
+
+Slacks are the flow's at the finish stage, hold cells those of ``make
+hold-buffers``, area sign-off's. A23's hold cells by pins fed: data 1,801,
+scan in 367, logic 123 (4 of them also on scan inputs), SRAM pins 32; T12's:
+data 172, scan in 21. Against A22, A23 has 487 fewer hold cells and
+25.4 um2 less area, and 16 ps less setup at SS, on the port path from
+``seq_keys[1]`` to ``u_seq.keys_left[14]``, whose budget counts from the
+reference register; the goal of +45.5 ps still holds. The sign-off record
+was written again for the figures that moved (the top's wire length by
+3.1%, outside the record's 2%).
+
+Sign-off of T12 with A23 (the release run, runs/release_1.2.rst):
+
+============================== ================ ================ ==================
+Figure                         1.1              1.2 (A23, T12)   Goal
+============================== ================ ================ ==================
+Top hold cells                 9,543            2,323            at most 4,000
+Tile hold cells                733              193              at most 300
+Top cell area                  7,746.1 um2      7,234.9 um2      at most 7,400 um2
+Tile cell area                 2,881.2 um2      2,842.4 um2
+Top placed cells               51,245           44,475
+Top utilization (sign-off)     84.3%            83.8%
+Block power at TT              143.44 mW        141.81 mW        at most 143.44 mW
+Tile power at TT               6.570 mW         6.554 mW
+Top cells' own power           25.49 mW         24.11 mW
+SRAMs and tiles (macro power)  117.95 mW        117.70 mW
+Top hold cells' power          1.77 mW          0.31 mW
+Top setup at SS                +50.5 ps         +58.8 ps         at least +45.5 ps
+Tile setup at SS               +47.0 ps         +74.2 ps         at least +42.0 ps
+Top hold SS / TT / FF          +36.2/+19.3/+5.2 +14.4/+6.7/+2.2  FF at least +2.0
+Tile hold SS / TT / FF         +28.7/+17.3/+9.2 +18.7/+8.3/+2.5  FF at least +2.0
+Flat setup at SS (own check)   +38.2 ps         +56.8 ps
+Flat hold at FF (own check)    +10.4 ps         +2.2 ps          at least +2.0 ps
+Flow minus sign-off, FF hold   +5.9 top, +1.2   0.0 top, +0.3    within 2 ps
+                               tile             tile
+Mutants, top (all, control)    100.0%, 80.0%    100.0%, 80.0%
+Mutants, tile (all, control)   96.7%, 70.0%     96.7%, 70.0%
+============================== ================ ================ ==================
+
+Power: the plan predicted about 2 mW less than 1.1 (141.4 mW); the release
+gave 1.63 mW less. Flat timing at SS put every accumulator loop at +178.2 ps
+or more (1.1: +150.0 ps; A22: +226.0 ps) and the edge loops at +271.2 ps or
+more; the clock check read clk insertion of 406.9, 309.1 and 256.1 ps at SS,
+TT and FF with skew 33.0, 25.2 and 22.0 ps (limits 595 and 100 ps).
+
+Endpoint by endpoint, in both modes at SS, TT and FF (``scripts/hold_correlation.tcl``
+on the final layouts and on sign-off's, then ``hold_correlation.py``), flow
+minus sign-off on the ends that the flow reads under 10 ps:
+
+====== ===== ============= ============= ============= =============
+Level  Corner port register scan input   register hop  SRAM and tile
+====== ===== ============= ============= ============= =============
+Top    SS    none          none          none          none
+Top    TT    1, -0.12      5, +0.04      none          none
+Top    FF    678, +0.02    391, +0.05    84, +0.02     32, +0.06
+Tile   SS    none          none          none          none
+Tile   TT    1, +0.03      6, +0.03      none          none
+Tile   FF    59, +0.40     213, +0.35    none          none
+====== ===== ============= ============= ============= =============
+
+Each cell gives the number of such ends and the largest difference in ps
+(positive where the flow is the more optimistic); the shift mode gives the
+same figures as the functional one. The top's gap at the SRAM pins fell from
+0.59 ps on A22 to 0.06 ps once the SRAM clock pin left the candidates. In the
+tile at FF the flow's reference register differs from sign-off's: both lie
+within 0.02 ps of the mean arrival, but sign-off's early arrival is 0.36 ps
+earlier, which inputs launched from it pay in hold; the worst hold at FF
+reads +2.8 ps in the flow and +2.5 ps in sign-off.
+
+The finish stage chose sign-off's reference register in 10 of the top's 12
+scenes and clocks and in 4 of the tile's 6 (``scripts/reference_report.py``);
+the others are at FF, the top's clk within 0.002 ps and the tile's within
+0.018 ps of sign-off's in mean arrival.
 

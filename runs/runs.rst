@@ -55,6 +55,8 @@ A21    attn_array GDS              +33.9     0        +2.5     0         0     7
 T10    attn_tile  hold stage       +51.7     0        +2.2     0         0     2,841.9      recovery_1.2.rst
 T11    attn_tile  GDS              +52.3     0        +2.5     0         0     2,842.0      recovery_1.2.rst
 A22    attn_array GDS              +74.6     0        +2.3     0         0     7,260.3      recovery_1.2.rst
+T12    attn_tile  GDS              +52.1     0        +2.8     0         0     2,842.4      release_1.2.rst
+A23    attn_array GDS              +58.8     0        +2.2     0         0     7,234.9      release_1.2.rst
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 
 The hold figures are the unpadded port paths of an ideal clock and are not
@@ -108,4 +110,7 @@ ECO 1 in the sources. Their hold is the flow's at FF after the clock tree
 without fill and taps. A17 stands for six trials of the hold repair at the
 tree on one placement (runs/recovery_1.2.rst, section 1). From T11 and A22 on
 the finish stage reads its figures on the open extractor's parasitics, as
-sign-off does; before, on the router's own extraction.
+sign-off does; before, on the router's own extraction. T12 and A23 choose the
+port budgets' reference registers again after the global route, with the
+SRAMs' clock pins left out; release 1.2 rebuilt them from a fresh clone and
+signed them off (runs/release_1.2.rst).
