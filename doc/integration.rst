@@ -17,32 +17,23 @@ ring clock ``ring_clk`` at 100 MHz, which is asynchronous to it, and has two
 modes, functional and scan shift. Signals are routed on M1 to M7, and M8 and
 M9 carry the power mesh and the supply pins.
 
-These notes describe the hand-off of release 1.1. From the recovery of
-release 1.2 on, the port budgets' reference register is chosen at each corner
-as sign-off chooses it, and the constraints come one file a mode and a corner
-for SS, TT and FF: ``LEVEL.MODE.CORNER.pin.sdc`` with the corner's register
-clock pin named, and ``LEVEL.MODE.CORNER.sdc`` with its arrival as a number.
-A timer that loads several corners in one session must give each corner its
-own file.
-
-Every figure here belongs to tile run T6 with top run E1, the layout of
-release 1.1 (runs/release_1.1.rst) that passed sign-off at both levels, and
-each table names the check that gave it. Release 1.1 is the tile of 1.0 with
-the top of 1.0 changed by ECO 1 (runs/eco_1.rst), which adds STATUS.HELD
-(the Attention Array Interface, section 4.1). Release 1.0 reads STATUS bit 2
-as zero. The two tops have the same outline, pins, floorplan, clock tree and
-timing to within the paths of the ECO, and release 1.0's views can still be
-made with ``make handoff RELEASE=1.0``.
+Every figure here belongs to tile run T12 with top run A23, the layout of
+release 1.2 (runs/release_1.2.rst) that passed sign-off at both levels, and
+each table names the check that gave it. Release 1.2 has the function of
+release 1.1, with STATUS.HELD (the Attention Array Interface, section 4.1),
+and the outline, pins, floorplan and constraints of 1.1; its layout was
+rebuilt with fewer hold buffers (runs/recovery_1.2.rst). Release 1.0 reads
+STATUS bit 2 as zero. The views of releases 1.0 and 1.1 are made at their own
+commits.
 The ports, transfers and registers are specified in the Attention Array
 Interface.
 
 2 Views
 =======
 
-``make handoff`` builds the ECO top to GDS with its views and collects them
-in ``build/handoff``, with the SHA-256 checksum of every file in
-``build/handoff/SHA256SUMS``; ``make handoff RELEASE=1.0`` does the same for
-the 1.0 top in ``build/handoff_1.0``. The files are listed in the following table.
+``make handoff`` builds the top to GDS with its views and collects them in
+``build/handoff``, with the SHA-256 checksum of every file in
+``build/handoff/SHA256SUMS``. The files are listed in the following table.
 
 ================================== ===========================================
 File                               Contents
@@ -58,11 +49,12 @@ attn_array/attn_array_fast.lib     timing model at FF
 attn_array/attn_array.v            routed netlist, fill and tap cells left
                                    out
 attn_array/attn_array.spef         parasitics of the top level's own nets
-attn_array/attn_array.MODE.sdc     constraints of each mode (func, shift)
-                                   for every corner, with each port budget
-                                   counted from a named register clock pin
-attn_array/attn_array.MODE.CORNER  the same constraints at SS and FF (ss,
-.sdc                               ff), with that pin's arrival as a number
+attn_array/attn_array.MODE.CORNER  constraints of each mode (func, shift)
+.pin.sdc                           and corner (ss, tt, ff), with each port
+                                   budget counted from a named register
+                                   clock pin
+attn_array/attn_array.MODE.CORNER  the same constraints with that pin's
+.sdc                               arrival as a number
 attn_tile/                         the same views of the tile, for a flat
                                    look inside the macro
 ================================== ===========================================
@@ -71,35 +63,37 @@ Each timing model is extracted from the routed layout with its parasitics, at
 one corner in a session of its own. It leaves out the port driver of the
 constraints, which would be counted into every arc, and their derates, which
 the level above applies to the model's arcs. The area that a timing model
-states is the area of the cells inside it (55,219 um2 for the top, 2,881.2 um2
-for the tile), not the macro's footprint: the footprint is the abstract's
+states is the area of the cells inside it (54,089.9 um2 for the top,
+2,842.4 um2 for the tile), not the macro's footprint: the footprint is the abstract's
 outline, 644.22 x 151.74 um (97,754 um2) for the top.
 The hand-off constraints are written by the timing tool from the final
 database, with every reference resolved: they source no file and name no
 procedure. Each port budget of the specification counts from the clock arrival
-at the register nearest the mean arrival (section 3), so the constraints come
-in two forms.
+at the register nearest the mean arrival (section 3). That register differs
+from corner to corner, so each file holds one mode at one corner, and a timer
+that loads several corners in one session must give each corner its own file.
+The constraints come in two forms.
 
-- ``LEVEL.MODE.sdc`` names that register's clock pin (``-reference_pin``). A
-  timer then credits the clock path that the pin shares with the launching or
-  capturing register, as the flow does, and reads the flow's figures at every
-  corner. It is the form to use with a timer that the read-back below shows
-  to agree.
+- ``LEVEL.MODE.CORNER.pin.sdc`` names that register's clock pin
+  (``-reference_pin``). A timer then credits the clock path that the pin
+  shares with the launching or capturing register, as the flow does, and
+  reads the flow's figures. It is the form to use with a timer that the
+  read-back below shows to agree.
 - ``LEVEL.MODE.CORNER.sdc`` gives the pin's arrival at that corner as a
   number: inputs launch at its late arrival for setup and its early one for
   hold, and outputs are captured at its early arrival for setup and its late
   one for hold. Without the shared path's credit a port path reads up to the
-  derate of that path worse, never better: 6.2 ps of setup at SS on the
+  derate of that path worse, never better: 6.3 ps of setup at SS on the
   tile's score outputs. It is the form for a timer that takes a reference
-  pin otherwise: the open timer captured the tile's outputs at another
-  arrival of the pin and read their setup at FF 11.8 ps better than the
-  flow.
+  pin otherwise: in the read-back of release 1.1 the open timer captured the
+  tile's outputs at another arrival of the pin and read their setup at FF
+  11.8 ps better than the flow.
 
 In shift mode, scan enable holds the test enable of the tile's 16 clock
 gates at 1. The open timer then passes no rising edge through the gates and
 leaves the registers behind them untimed; the flow's timer and sign-off time
 them. A timer that reads shift mode must pass the clock through those gates,
-or the tile's scan hold (+28.4 ps at SS, on a register behind a gate) is not
+or the tile's shift-mode hold at the registers behind the gates is not
 seen.
 
 3 Clock Latency
@@ -114,43 +108,41 @@ value, where the 5% derates cancel, and skew is the spread of those arrivals.
 ======== ======= ========== =========== ========== ==========
 Clock    Corner  Min (ps)   Mean (ps)   Max (ps)   Skew (ps)
 ======== ======= ========== =========== ========== ==========
-clk      SS      349.9      361.3       375.5      25.6
-clk      TT      265.3      275.0       285.6      20.3
-clk      FF      217.8      226.8       235.3      17.5
-ring_clk SS      64.6       65.7        67.0       2.4
-ring_clk TT      46.7       47.8        48.9       2.2
-ring_clk FF      37.0       38.1        39.2       2.2
+clk      SS      347.5      361.2       380.5      33.0
+clk      TT      263.9      275.7       289.1      25.2
+clk      FF      217.0      227.8       239.0      22.0
+ring_clk SS      63.7       64.5        65.0       1.3
+ring_clk TT      45.7       46.5        47.1       1.4
+ring_clk FF      35.8       36.6        37.2       1.5
 ======== ======= ========== =========== ========== ==========
 
-These figures come from ``make eco-own-checks`` (the clock tree check) on T6
-with E1, and the datasheet
-Loop Slack and Clock Insertion (section 4) gives them with their limits. The
-latency at the SRAM clock pins takes the pin load of the SRAM's typical-only
-model.
+These figures come from ``make clock-tree`` (part of ``make own-checks``) on
+T12 with A23, and the datasheet Loop Slack and Clock Insertion (section 4)
+gives them with their limits. The latency at the SRAM clock pins takes the
+pin load of the SRAM's typical-only model.
 
 The port budgets of section 4 count from the mean clock arrival at the top
 level's own registers. The constraints name as the reference of every port
-delay the register whose arrival lies nearest that mean, and the clock check
-of sign-off on E1 measured the mean and the spread of the port registers
-around it as the following table gives, the same as on A15 to 0.1 ps. That check counts the top level's
-registers alone, with the tiles as timing models, and its mean at SS lies
-4.3 ps above the flat mean of every flip-flop.
+delay the register whose arrival lies nearest that mean at the corner of the
+file, and the clock check of sign-off on A23 measured the mean and the spread
+of the port registers around it as the following table gives. That check
+counts the top level's registers alone, with the tiles as timing models.
 
 ======= ================== ==================================== ==========
 Corner  Mean arrival (ps)  Farthest port register from it (ps)  Limit (ps)
 ======= ================== ==================================== ==========
-SS      365.6              11.6                                 58.8
-TT      279.5              9.8                                  58.8
-FF      231.5              8.9                                  58.8
+SS      360.7              14.1                                 58.8
+TT      275.1              12.6                                 58.8
+FF      227.6              11.4                                 58.8
 ======= ================== ==================================== ==========
 
-The register nearest the mean depends on the corners that a session loads.
-The flow, with SS and FF loaded, took u_entry.g_column[2].key_stage[1][30],
-and the hand-off constraints name its clock pin; sign-off, one corner a
-session, took u_query_buf.fill_data[63] at FF. The top's worst hold at FF,
-from query_data[82], therefore reads +11.1 ps with the hand-off constraints
-and +5.2 ps in sign-off (runs/release_1.0.rst, section 6), on E1 as on A15. Both meet, and
-sign-off's is the figure of record.
+The flow and the hand-off constraints choose the register at each corner on
+the final extraction, as sign-off does. They name sign-off's register at SS
+and TT, and at FF ``u_out_buf.read_returned`` where sign-off took
+``u_out_buf.half_sum[0][49]``, whose mean arrival lies 0.002 ps away. The
+top's worst hold at FF reads +2.2 ps both with the hand-off constraints and in
+sign-off (runs/release_1.2.rst). In release 1.1 the flow chose one register
+for all corners, and the two read +11.1 and +5.2 ps.
 
 The core's shared buffer and writeback unit exchange the key, value, query and
 output streams with the block unretimed. Their registers must therefore be
@@ -237,12 +229,12 @@ power check of sign-off.
 =================== ============ ==========================================
 Part                Power (mW)   Source
 =================== ============ ==========================================
-Sixteen tiles       105.1        6.57 mW each, the tile's own run (T6)
+Sixteen tiles       104.9        6.55 mW each, the tile's own run (T12)
 Two SRAMs           12.8         estimate, 2.4 mW each from the typical-only
                                  model plus the 4 mW that the specification
                                  sets
-Top level's cells   25.5         run A15
-Block               143.4        run A15
+Top level's cells   24.1         run A23
+Block               141.8        run A23
 =================== ============ ==========================================
 
 The static drop of each level and its share of the 2% that the specification
@@ -252,9 +244,9 @@ add, since the tile's grid hangs from the top's.
 ======== =========== =========== ========== =====================
 Level    VDD         VSS         Limit      Run
 ======== =========== =========== ========== =====================
-Tile     0.19%       0.19%       0.5%       tile sign-off, T6
-Top      0.96%       0.73%       1.5%       top sign-off, A15
-Sum      1.15%       0.92%       2%
+Tile     0.20%       0.19%       0.5%       tile sign-off, T12
+Top      0.96%       0.73%       1.5%       top sign-off, A23
+Sum      1.16%       0.92%       2%
 ======== =========== =========== ========== =====================
 
 The top's drop run feeds each rail from bumps on M9, as the plan (section 10)
@@ -290,11 +282,10 @@ rst_n must therefore be low from the cycle in which scan_en falls, for at
 least 64 clk cycles and 6 ring_clk cycles, and ring_rst_n for at least 8
 ring_clk cycles, before any transfer. The SRAMs stay disabled while the rst_n pin is low, so the query
 slots loaded before the shift survive it (the review run of the testbench on
-the routed netlist of A15).
+the routed netlist of A15, release 1.0, whose RTL and scan order 1.2 keeps).
 
 The 37 scan chains are listed in the following table, with their lengths from
-the scan stitch reports of T6 and A15 and the ECO report of E1, which added
-three flops to chain 36. No chain mixes clocks.
+the scan shift check of T12 with A23. No chain mixes clocks.
 
 ========== ======================================= ========= ==========================
 Chains     Ports                                   Clock     Flip-flops
@@ -308,8 +299,8 @@ Chains     Ports                                   Clock     Flip-flops
                                                              release 1.0)
 ========== ======================================= ========= ==========================
 
-A pattern through every chain was simulated on the routed netlists of E1
-(``make eco-own-checks``) and A15 (``make scan-shift``).
+A pattern through every chain was simulated on the routed netlists of T12 and
+A23 (``make scan-shift``).
 
 The register ring passes through the block's slice, which registers every
 message and forwards it one ring_clk cycle later. ring_id is this core's ring
@@ -346,7 +337,7 @@ of the SRAM paths in the views, the SRAM power and the drop near the SRAMs.
 The SRAM has no layout of its own. The merged GDS holds an empty cell of that
 name at each instance, and sign-off took it as a black box in DRC and LVS.
 Integration places the real memory's layout at the instances in the following
-table, from the final DEF of A15 (lower left corner, in um).
+table, from the final DEF of A23 (lower left corner, in um).
 
 ========================== ==================== ============
 Instance                   Place                Orientation
@@ -371,8 +362,9 @@ The following was not checked at either level:
 - the real SRAM's timing, power and layout
 - metal density, since no metal fill is inserted
 - antenna rules, which the kit does not have
-- the 187,734 DRC markers of E1 (187,716 of A15) in 14 rules that stock
-  blocks of the kit also break, which sign-off does not judge
+- the 187,603 DRC markers of A23 in 14 rules, and the 13,728 of T12 in 11
+  rules, that stock blocks of the kit also break, which sign-off does not
+  judge
 - STATUS.HELD at clock ratios other than that of section 1, and with
   metastable synchronizers: the testbench runs the clocks of section 1, and
   the review's cycle model, which covered other ratios, is not part of the
@@ -380,12 +372,13 @@ The following was not checked at either level:
 - fault coverage of the scan chains, since only shift was simulated
 - the views in the chip's own context, beyond the read-back of
   ``make handoff-check``, which reads the hand-off from its own files and the
-  kit alone. In the router's timer, each level in both modes at SS and FF
-  gives the flow's setup and hold over all paths, from the inputs and to the
-  outputs within 1.0 ps with the reference-pin constraints, and no better
-  than the flow with the numeric ones. In the open timer the numeric
-  constraints read setup and hold over all paths no better than the flow in
-  both modes of the top and in the tile's functional mode; the tile's shift
+  kit alone. In the router's timer, each level in both modes at SS, TT and
+  FF gives the flow's setup and hold over all paths, from the inputs and to
+  the outputs within 1.0 ps with the reference-pin constraints, and no better
+  than the flow by more than 1.0 ps with the numeric ones. In the open timer
+  the numeric constraints read setup and hold over all paths no better than
+  the flow by more than 1.0 ps in both modes of the top and in the tile's
+  functional mode; the tile's shift
   mode is shown and not judged there, since that
   timer leaves the registers behind the clock gates untimed (section 2). The
   top's abstract and three timing views link in a wrapper with all 1,765
