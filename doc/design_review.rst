@@ -402,8 +402,11 @@ been done; a row that says open is open.
        than the tile alone, so the flat check could read a miss.
      - high
      - Measure first; raise the tile's final margin by the measured flat gap
-       if it is negative. Open at this commit.
-     - make flat-timing at SS and FF on the next rebuild.
+       if it is negative. Flat hold at FF read +2.2 ps on A22 with T11 and on
+       the release run (T12 with A23), both times at a top-level register, so
+       no end inside a tile reads less; the margin stays.
+     - make flat-timing at SS and FF on A22 with T11 and on the release run
+       (runs/release_1.2.rst, section 4).
    * - R3
      - Padding only the ends under a 2 ps margin leaves many ends near 2 ps,
        while the router's and sign-off's extractions differed by up to

@@ -25,6 +25,7 @@ and the outline, pins, floorplan and constraints of 1.1; its layout was
 rebuilt with fewer hold buffers (runs/recovery_1.2.rst). Release 1.0 reads
 STATUS bit 2 as zero. The views of releases 1.0 and 1.1 are made at their own
 commits.
+
 The ports, transfers and registers are specified in the Attention Array
 Interface.
 
@@ -84,7 +85,7 @@ The constraints come in two forms.
   hold, and outputs are captured at its early arrival for setup and its late
   one for hold. Without the shared path's credit a port path reads up to the
   derate of that path worse, never better: 6.3 ps of setup at SS on the
-  tile's score outputs. It is the form for a timer that takes a reference
+  tile's outputs. It is the form for a timer that takes a reference
   pin otherwise: in the read-back of release 1.1 the open timer captured the
   tile's outputs at another arrival of the pin and read their setup at FF
   11.8 ps better than the flow.

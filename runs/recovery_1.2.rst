@@ -155,8 +155,8 @@ and ``signoff run signoff/attn_array.toml -j 10 --record``), from the
 working build of this commit's flow: ``SIGNOFF PASS attn_tile: 27 passed``
 and ``SIGNOFF PASS attn_array: 29 passed``, the record written into
 ``runs/signoff.csv`` (the ECO top's rows of release 1.1 stay at its commit).
-This is not the release run: a fresh clone, the hand-off and its read-back
-are still to come.
+This is not the release run, which followed on T12 and A23 (section 6 and
+runs/release_1.2.rst).
 
 ============================== ================ ================ ==================
 Figure                         1.1              1.2 (A22, T11)   Goal
