@@ -102,6 +102,41 @@ set place_density        0.66
 set setup_margin         0
 
 # =============================================================================
+# Spares
+# =============================================================================
+
+# Spare cells for metal-only fixes (doc/spares.rst), one cluster in each cell
+# of a grid over the level's registers, centred on the registers and the
+# logic that a fix is likely to touch in that cell. Each kind is named, with
+# its cell and its count in one cluster. The kit has no two-input
+# multiplexer, so AO22 stands in, with a spare inverter for the select.
+set spare_kinds {
+  flop      SDFHx1_ASAP7_75t_L   1
+  inverter  INVx2_ASAP7_75t_L    4
+  buffer    BUFx2_ASAP7_75t_L    2
+  nand2     NAND2x1_ASAP7_75t_L  3
+  nor2      NOR2x1_ASAP7_75t_L   3
+  aoi21     AOI21x1_ASAP7_75t_L  1
+  oai21     OAI21x1_ASAP7_75t_L  1
+  aoi22     AOI22x1_ASAP7_75t_L  1
+  oai22     OAI22x1_ASAP7_75t_L  1
+  mux2      AO22x1_ASAP7_75t_L   1
+  xor2      XOR2x2_ASAP7_75t_L   1
+  tiehi     TIEHIx1_ASAP7_75t_L  1
+  tielo     TIELOx1_ASAP7_75t_L  1
+}
+set spare_logic       {g_row*.g_pe*.pe.select_q* g_row*.g_pe*.pe.drain_shift_q* g_row*.g_pe*.pe.clock_gate.*
+                       g_row*.op_q* g_row*.load_q* g_row*.accumulate_q* g_row*.drain_* *valid_q*}
+set spare_pitch       17.0
+set spare_row_length  3.0
+set spare_tie_cell    TIELOx1_ASAP7_75t_L
+set spare_tie_fanout  12
+
+# Goals of release 1.3, checked on the final layout
+set spare_reach_goal  20.0
+set spare_area_goal   {1.0 2.0}
+
+# =============================================================================
 # Clock
 # =============================================================================
 

@@ -5,7 +5,7 @@
 set corners {ss ff}
 source flow/scripts/load.tcl
 
-read_stage 5_scan_stitch
+read_stage 5_spares
 read_constraints
 
 # =============================================================================

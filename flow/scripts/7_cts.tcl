@@ -4,6 +4,7 @@
 
 set corners {ss ff}
 source flow/scripts/load.tcl
+source flow/scripts/spares.tcl
 
 read_stage 6_place
 read_constraints
@@ -22,8 +23,17 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # Tree
 # =============================================================================
 
+puts "spare flops off the clock: [unhook_spare_flops]"
 source flow/scripts/cts_$level.tcl
 detailed_placement
+
+# The spare flops join the leaves after the tree is balanced.
+set report [open $reports/7_cts_spares.rpt w]
+puts $report [format "%-28s %-40s %8s" flop leaf distance_um]
+foreach entry [hang_spare_flops] {
+  puts $report [format "%-28s %-40s %8.2f" {*}$entry]
+}
+close $report
 
 # The port budgets count from the mean clock arrival at the registers, which
 # the SDC can find only once the tree stands, so it is read again.
