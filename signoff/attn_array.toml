@@ -10,10 +10,11 @@ def   = "build/attn_array/final/attn_array.def"
 gds   = "build/attn_array/final/attn_array.gds"
 
 # -----------------------------------------------------------------------------
-# Goals of the area and power recovery of release 1.2 (doc/recovery.rst,
-# section 3), set before its first full run: hold at FF at least +2 ps in both
-# modes, setup at SS no more than 5 ps below release 1.1's figure, the
-# top's cell area at most 7,400 um2 and its power at TT no more than 1.1's
+# Goals of release 1.3 with its spare cells (doc/spares.rst, section 6), set
+# before its first full run: the top's cell area with the spares at most
+# 7,400 um2, the block's power at TT at most 142.5 mW, setup at SS no more
+# than 5 ps below release 1.2's +58.8 ps, and hold at FF at least +2 ps in
+# both modes
 # -----------------------------------------------------------------------------
 [[goal]]
 figure = "cell_area_um2"
@@ -21,11 +22,11 @@ max    = 7400
 
 [[goal]]
 figure = "power_mw"
-max    = 143.44
+max    = 142.5
 
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.0455
+min    = 0.0538
 
 [[goal]]
 figure = "hold_slack_ns"

@@ -10,13 +10,13 @@ def   = "build/attn_tile/final/attn_tile.def"
 gds   = "build/attn_tile/final/attn_tile.gds"
 
 # -----------------------------------------------------------------------------
-# Goals of the area and power recovery of release 1.2 (doc/recovery.rst,
-# section 3), set before its first full run: hold at FF at least +2 ps in both
-# modes, setup at SS no more than 5 ps below release 1.1's figure
+# Goals of release 1.3 with its spare cells (doc/spares.rst, section 6), set
+# before its first full run: setup at SS no more than 5 ps below release
+# 1.2's +74.2 ps, and hold at FF at least +2 ps in both modes
 # -----------------------------------------------------------------------------
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.042
+min    = 0.0692
 
 [[goal]]
 figure = "hold_slack_ns"
