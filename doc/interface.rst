@@ -178,7 +178,10 @@ Address      Name   Access   Reset   Function
 
 STATUS, GROUPS and CYCLES live in the clk domain and reach the ring slice as a
 snapshot through a four-phase handshake, renewed about every eight ring_clk
-cycles, so a read returns a value at most about 160 ns old. CONTROL crosses
+cycles, so a read returns a value at most about 160 ns old. The three
+registers of one snapshot are copied together, so reads of them in any order
+return values of one snapshot or of later ones, and a read never returns an
+older snapshot than an earlier read did. CONTROL crosses
 the other way in the same manner and takes effect in the clk domain within
 about 160 ns of its write.
 

@@ -1231,4 +1231,4 @@ sources.VSS = [
 [[extra_bench]]
 top      = "attn_array_probe_tb"
 files    = ["tests/attn_array_probe_tb.sv"]
-plusargs = ["+test=carry +groups_preset=1fffe +seed=11", "+test=resets +seed=12"]
+plusargs = ["+test=carry +groups_preset=1fffe +seed=11", "+test=resets +seed=12", "+test=snapshot +seed=13"]

@@ -1,5 +1,5 @@
 // ============================================================================
-// attn_array_probe_tb.sv : group counter carry and internal invariant bench
+// attn_array_probe_tb.sv : group counter, snapshot order and invariant bench
 // ============================================================================
 
 module attn_array_probe_tb;
@@ -205,6 +205,24 @@ module attn_array_probe_tb;
     out_ready = ($urandom_range(99) < 80);
 
   // ==========================================================================
+  // Group timing
+  // ==========================================================================
+
+  // CYCLES counts from the edge that accepts a start to the edge that samples
+  // its seq_done. A start in the cycle of seq_done belongs to the next group.
+  longint clk_count = 0;
+  longint start_count = 0;
+  int     group_cycles = 0;
+
+  always @(posedge clk) begin
+    clk_count++;
+    if (rst_n && seq_done === 1'b1)
+      group_cycles = int'(clk_count - start_count);
+    if (rst_n && seq_start && seq_ready === 1'b1)
+      start_count = clk_count;
+  end
+
+  // ==========================================================================
   // Drivers
   // ==========================================================================
 
@@ -321,6 +339,86 @@ module attn_array_probe_tb;
       $display("GROUPS %h %s", value, where);
   endtask
 
+  // ==========================================================================
+  // Snapshot reads
+  // ==========================================================================
+
+  logic [3:0]  train_addr [$];
+  logic [31:0] train_data [$];
+  bit          train_stop = 1'b0;
+  int          changes_read = 0;
+  int          changes_cycles_first = 0;
+
+  // One read in every ring_clk cycle, CYCLES and GROUPS in turn, until
+  // train_stop is set. Each answer is taken one cycle after its message.
+  task automatic read_train(bit cycles_first);
+    logic [3:0] addr;
+    logic [3:0] asked;
+    bit         pending;
+    addr    = cycles_first ? ADDR_CYCLES : ADDR_GROUPS;
+    pending = 1'b0;
+    train_addr.delete();
+    train_data.delete();
+    forever begin
+      @(negedge ring_clk);
+      if (pending) begin
+        if (ring_out_valid !== 1'b1 || ring_out_resp !== 1'b1 || ring_out_addr !== asked || ring_out_id !== ring_id)
+          fail($sformatf("read %0d of address %0d not answered: valid %b resp %b addr %0d id %0d",
+                         train_addr.size(), asked, ring_out_valid, ring_out_resp, ring_out_addr, ring_out_id));
+        train_addr.push_back(asked);
+        train_data.push_back(ring_out_data);
+      end
+      if (train_stop) begin
+        ring_in_valid = 1'b0;
+        return;
+      end
+      ring_in_valid = 1'b1;
+      ring_in_write = 1'b0;
+      ring_in_resp  = 1'b0;
+      ring_in_id    = ring_id;
+      ring_in_addr  = addr;
+      ring_in_data  = $urandom;
+      asked   = addr;
+      pending = 1'b1;
+      addr    = (addr == ADDR_CYCLES) ? ADDR_GROUPS : ADDR_CYCLES;
+    end
+  endtask
+
+  // STATUS, GROUPS and CYCLES reach the ring as one snapshot, so once a read
+  // returns the new snapshot, no later read may return the old one
+  task automatic judge_train(logic [31:0] old_groups, logic [31:0] old_cycles,
+                             logic [31:0] new_groups, logic [31:0] new_cycles, string where);
+    int    first_new = -1;
+    bit    is_cycles;
+    bit    is_old;
+    bit    is_new;
+    string name;
+    for (int i = 0; i < train_data.size(); i++) begin
+      is_cycles = (train_addr[i] == ADDR_CYCLES);
+      name      = is_cycles ? "CYCLES" : "GROUPS";
+      is_old    = (train_data[i] === (is_cycles ? old_cycles : old_groups));
+      is_new    = (train_data[i] === (is_cycles ? new_cycles : new_groups));
+      if (!is_old && !is_new)
+        fail($sformatf("%s %h in read %0d %s, expected %h before the change or %h after it", name, train_data[i], i, where,
+                       is_cycles ? old_cycles : old_groups, is_cycles ? new_cycles : new_groups));
+      else if (is_new && !is_old && first_new < 0)
+        first_new = i;
+      else if (is_old && !is_new && first_new >= 0)
+        fail($sformatf("%s %h in read %0d %s is older than %s %h in read %0d", name, train_data[i], i, where,
+                       train_addr[first_new] == ADDR_CYCLES ? "CYCLES" : "GROUPS", train_data[first_new], first_new));
+    end
+
+    if (first_new < 0) begin
+      fail($sformatf("new snapshot not read %s in %0d reads", where, train_data.size()));
+    end else begin
+      changes_read++;
+      if (first_new > 0 && train_addr[first_new] == ADDR_CYCLES && old_cycles !== new_cycles && old_groups !== new_groups)
+        changes_cycles_first++;
+      $display("SNAPSHOT %s: GROUPS %h, CYCLES %h first read in read %0d of %0d (%s)", where, new_groups, new_cycles,
+               first_new, train_data.size(), train_addr[first_new] == ADDR_CYCLES ? "CYCLES" : "GROUPS");
+    end
+  endtask
+
   task automatic reset_both();
     fork
       core_reset();
@@ -407,6 +505,78 @@ module attn_array_probe_tb;
     end
   endtask
 
+  // Reads run back to back across each change of the snapshot: a done, a
+  // ring reset with the copies at their reset values, and an rst_n. Every
+  // kind of change is read once starting on CYCLES and once on GROUPS.
+  task automatic test_snapshot();
+    logic [31:0] groups_now;
+    logic [31:0] cycles_now;
+    bit          cycles_first;
+    int          groups_run;
+    reset_both();
+    load_slot(3'd2);
+    repeat (2) @(posedge ring_clk);
+    groups_now = 32'd0;
+    cycles_now = 32'd0;
+    groups_run = 0;
+
+    for (int round = 0; round < 8; round++) begin
+      // Small and large groups alternate, so that CYCLES changes at every done
+      cycles_first = (round % 2 == 0);
+      train_stop   = 1'b0;
+      fork
+        read_train(cycles_first);
+        begin
+          run_group(3'd2, cycles_first ? $urandom_range(3, 1) : $urandom_range(10, 7));
+          #(SETTLE_NS);
+          train_stop = 1'b1;
+        end
+      join
+      groups_run++;
+      judge_train(groups_now, cycles_now, groups_now + 32'd1, 32'(group_cycles), $sformatf("at the done of round %0d", round));
+      groups_now = groups_now + 32'd1;
+      cycles_now = 32'(group_cycles);
+
+      // The first message after ring_rst_n rises is dropped, so the train
+      // starts one cycle later
+      if (round == 1 || round == 2) begin
+        ring_reset();
+        train_stop = 1'b0;
+        fork
+          read_train(round == 1);
+          begin
+            #(SETTLE_NS);
+            train_stop = 1'b1;
+          end
+        join
+        judge_train(32'd0, 32'd0, groups_now, cycles_now, $sformatf("after the ring reset of round %0d", round));
+      end
+
+      // Each train starts on the ring_clk edge of its rst_n, so the change
+      // lands at the same read of both, and one of them reads CYCLES there
+      if (round == 4 || round == 6) begin
+        wait_sent(groups_run);
+        train_stop = 1'b0;
+        @(posedge ring_clk);
+        fork
+          read_train(round == 4);
+          begin
+            core_reset();
+            #(SETTLE_NS);
+            train_stop = 1'b1;
+          end
+        join
+        judge_train(groups_now, cycles_now, 32'd0, 32'd0, $sformatf("after the rst_n of round %0d", round));
+        groups_now = 32'd0;
+        cycles_now = 32'd0;
+      end
+    end
+
+    $display("SNAPSHOT %0d changes read, %0d first seen on CYCLES", changes_read, changes_cycles_first);
+    if (changes_cycles_first == 0)
+      fail("no change of the snapshot was first seen on a CYCLES read");
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -436,9 +606,10 @@ module attn_array_probe_tb;
       $display("NOTE tile probes not bound: no broadcast op check in this run");
 
     case (test_name)
-      "carry":  test_carry();
-      "resets": test_resets();
-      default:  fail($sformatf("unknown test %s", test_name));
+      "carry":    test_carry();
+      "resets":   test_resets();
+      "snapshot": test_snapshot();
+      default:    fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
 
