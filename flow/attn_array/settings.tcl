@@ -151,7 +151,7 @@ set spare_kinds {
   tielo     TIELOx1_ASAP7_75t_L  1
 }
 set spare_logic       {u_seq.* u_ring.* u_entry.* g_edge*.u_edge.* u_norm.* u_out_buf.*}
-set spare_pitch       32.0
+set spare_pitch       28.0
 set spare_row_length  3.0
 set spare_tie_cell    TIELOx1_ASAP7_75t_L
 set spare_tie_fanout  12

@@ -7,6 +7,10 @@ source flow/scripts/spares.tcl
 
 read_stage 5_scan_stitch
 
+# The grid and the targets follow the legal places of the registers, since
+# global placement leaves some of them over macros.
+detailed_placement
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -84,7 +88,7 @@ foreach point $anchors {
 # =============================================================================
 
 # Occupied spans of each row band: fixed cells, macros with their halos and
-# every placement blockage. Region edges may not be crossed either.
+# hard placement blockages. Region edges may not be crossed either.
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -120,6 +124,9 @@ foreach instance [$block getInsts] {
   }
 }
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set box [$blockage getBBox]
   add_obstacle [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
