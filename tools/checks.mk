@@ -31,8 +31,15 @@ CHECK_RTL   ?= $(sort $(wildcard rtl/*.sv))
 SRAM_MODEL  ?= tb/fakeram_256x64.sv
 CELL_MODELS  = $(CHECKS_DIR)/cells/cells.f
 
-# Flip-flops of a netlist, each of which must sit on a chain
-count_flops = $$(grep -cE '^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_' $(1))
+# Flip-flops of a netlist, each of which must sit on a chain. Spare flops
+# are left out and listed apart, because their inputs are tied and their
+# output is open until a metal-only fix joins one to a chain.
+flop_lines  = grep -E '^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_' $(1)
+spare_flop  = '_ASAP7_75t_[A-Za-z]* +spare_c[0-9]+_'
+count_flops = $$($(call flop_lines,$(1)) | grep -cvE $(spare_flop))
+list_spare_flops = $(call flop_lines,$(1)) | grep -E $(spare_flop) | awk '{print $$2}' > $(2); \
+  echo "spare flops left out of the chains (inputs tied, output open; a metal-only fix joins a used one to a chain):" \
+  "$$(wc -l < $(2)), named in $(2)"
 
 # A run passes on exit 0 and its own verdict line; a crash, a time-out or a
 # missing line fails it.
@@ -60,6 +67,7 @@ scan-shift: scan-shift-tile scan-shift-top
 scan-shift-tile: $(CELL_MODELS)
 	$(call need,$(CHECK_TILE_NETLIST))
 	@mkdir -p $(CHECKS_DIR)/scan_tile
+	@$(call list_spare_flops,$(CHECK_TILE_NETLIST),$(CHECKS_DIR)/scan_tile/spare_flops.txt)
 	$(SIM) -nospecify -f $(CELL_MODELS) $(CHECK_TILE_NETLIST) tests/scan_chain.sv tests/scan_shift_tile_tb.sv \
 	  --top scan_shift_tile_tb +flops=$(call count_flops,$(CHECK_TILE_NETLIST)) \
 	  > $(CHECKS_DIR)/scan_tile/sim.log 2>&1; status=$$?; \
@@ -69,6 +77,8 @@ scan-shift-tile: $(CELL_MODELS)
 scan-shift-top: $(CELL_MODELS)
 	$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(SRAM_MODEL))
 	@mkdir -p $(CHECKS_DIR)/scan_top
+	@$(call list_spare_flops,$(CHECK_TOP_NETLIST),$(CHECKS_DIR)/scan_top/spare_flops_top.txt)
+	@$(call list_spare_flops,$(CHECK_TILE_NETLIST),$(CHECKS_DIR)/scan_top/spare_flops_tile.txt)
 	$(SIM) -nospecify -f $(CELL_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(SRAM_MODEL) \
 	  tests/scan_chain.sv tests/scan_shift_array_tb.sv --top scan_shift_array_tb \
 	  +top_flops=$(call count_flops,$(CHECK_TOP_NETLIST)) +tile_flops=$(call count_flops,$(CHECK_TILE_NETLIST)) \
