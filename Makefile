@@ -28,8 +28,8 @@ place: tile-place top-place
 # Layout stages
 # =============================================================================
 
-STAGES = 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_place \
-         7_cts 8_route 8_hold 9_finish
+STAGES = 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 5_spares \
+         6_place 7_cts 8_route 8_hold 9_finish
 COMMON = flow/scripts/load.tcl constraints/port_reference.tcl tools/hold_repair.tcl
 
 sum     = $(addprefix $(BUILD)/$(1)/sums/,$(addsuffix .sum,$(2)))
@@ -67,10 +67,12 @@ $(BUILD)/$(1)/4_global_place.odb: $(BUILD)/$(1)/3_scan_swap.odb \
   $(call sum,$(1),flow/scripts/4_global_place.tcl) $(call section,$(1),Placement)
 $(BUILD)/$(1)/5_scan_stitch.odb: $(BUILD)/$(1)/4_global_place.odb \
   $(call sum,$(1),flow/scripts/5_scan_stitch.tcl) $(call section,$(1),Scan)
-$(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/5_scan_stitch.odb \
+$(BUILD)/$(1)/5_spares.odb: $(BUILD)/$(1)/5_scan_stitch.odb \
+  $(call sum,$(1),flow/scripts/5_spares.tcl flow/scripts/spares.tcl) $(call section,$(1),Spares)
+$(BUILD)/$(1)/6_place.odb: $(BUILD)/$(1)/5_spares.odb \
   $(call sum,$(1),flow/scripts/6_place.tcl) $(call section,$(1),Placement)
 $(BUILD)/$(1)/7_cts.odb: $(BUILD)/$(1)/6_place.odb \
-  $(call sum,$(1),flow/scripts/7_cts.tcl flow/scripts/cts_$(1).tcl) $(call section,$(1),Clock)
+  $(call sum,$(1),flow/scripts/7_cts.tcl flow/scripts/cts_$(1).tcl flow/scripts/spares.tcl) $(call section,$(1),Clock)
 $(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/7_cts.odb \
   $(call sum,$(1),flow/scripts/8_route.tcl) $(call section,$(1),Clock Routing)
 $(BUILD)/$(1)/8_hold.odb: $(BUILD)/$(1)/8_route.spef \
@@ -142,15 +144,16 @@ $(BUILD)/attn_tile/8_route.odb: $(call sum,attn_tile,constraints/attn_tile.shift
 tile_stage = $(BUILD)/attn_tile/$(1).odb
 top_stage  = $(BUILD)/attn_array/$(1).odb
 
-.PHONY: tile-floorplan tile-grid tile-scan-swap tile-global-place tile-scan-stitch
+.PHONY: tile-floorplan tile-grid tile-scan-swap tile-global-place tile-scan-stitch tile-spares
 .PHONY: tile-cts tile-route tile-finish
-.PHONY: top-floorplan top-grid top-scan-swap top-global-place top-scan-stitch
+.PHONY: top-floorplan top-grid top-scan-swap top-global-place top-scan-stitch top-spares
 
 tile-floorplan:    $(call tile_stage,1_floorplan)
 tile-grid:         $(call tile_stage,2_grid)
 tile-scan-swap:    $(call tile_stage,3_scan_swap)
 tile-global-place: $(call tile_stage,4_global_place)
 tile-scan-stitch:  $(call tile_stage,5_scan_stitch)
+tile-spares:       $(call tile_stage,5_spares)
 tile-place:        $(call tile_stage,6_place)
 tile-cts:          $(call tile_stage,7_cts)
 tile-route:        $(call tile_stage,8_route)
@@ -164,6 +167,7 @@ top-grid:          $(call top_stage,2_grid)
 top-scan-swap:     $(call top_stage,3_scan_swap)
 top-global-place:  $(call top_stage,4_global_place)
 top-scan-stitch:   $(call top_stage,5_scan_stitch)
+top-spares:        $(call top_stage,5_spares)
 top-place:         $(call top_stage,6_place)
 top-cts:           $(call top_stage,7_cts)
 top-route:         $(call top_stage,8_route)
@@ -194,9 +198,9 @@ $(TILE_VIEWS): $(BUILD)/attn_tile/reports/9_finish.rpt $(call sum,attn_tile,flow
 # Hand-off views of the top
 # =============================================================================
 
-# The hand-off carries the top of this commit. Releases 1.0 and 1.1 are
+# The hand-off carries the top of this commit. Releases 1.0, 1.1 and 1.2 are
 # rebuilt from their own commits (README).
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 TOP_RESULTS        = $(BUILD)/attn_array
 results_attn_tile  = $(BUILD)/attn_tile
 results_attn_array = $(TOP_RESULTS)
@@ -370,7 +374,7 @@ signoff-top: top signoff-tile
 
 # Every level from its sources, then the project's own checks of the top
 signoff: signoff-tile signoff-top
-	$(MAKE) -k own-checks checks hold-buffers
+	$(MAKE) -k own-checks checks hold-buffers spares final-utilization
 
 # =============================================================================
 # Own checks
@@ -392,6 +396,24 @@ check-tile: $(call tile_stage,6_place)
 hold-buffers: $(BUILD)/attn_tile/reports/9_finish.rpt $(BUILD)/attn_array/reports/9_finish.rpt
 	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/final/attn_tile.def $(CHECK) scripts/count_hold_buffers.tcl
 	LEVEL=attn_array DEF=$(BUILD)/attn_array/final/attn_array.def $(CHECK) scripts/count_hold_buffers.tcl
+
+# Spare cells of each final layout: the list of each level, written to its
+# reports, and the reach and area against the level's goals
+.PHONY: spares final-utilization
+
+spares: $(BUILD)/attn_tile/reports/9_finish.rpt $(BUILD)/attn_array/reports/9_finish.rpt
+	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/final/attn_tile.def OUT=$(BUILD)/attn_tile/reports/spares.csv \
+	  $(CHECK) scripts/spare_list.tcl
+	LEVEL=attn_array DEF=$(BUILD)/attn_array/final/attn_array.def OUT=$(BUILD)/attn_array/reports/spares.csv \
+	  $(CHECK) scripts/spare_list.tcl
+	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/final/attn_tile.def $(CHECK) scripts/spare_reach.tcl
+	LEVEL=attn_array DEF=$(BUILD)/attn_array/final/attn_array.def $(CHECK) scripts/spare_reach.tcl
+
+# Utilization of each final layout against the ceiling, with and without
+# the spares
+final-utilization: $(BUILD)/attn_tile/reports/9_finish.rpt $(BUILD)/attn_array/reports/9_finish.rpt
+	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/final/attn_tile.def STAGE=placed $(CHECK) scripts/check_utilization.tcl
+	LEVEL=attn_array DEF=$(BUILD)/attn_array/final/attn_array.def STAGE=placed $(CHECK) scripts/check_utilization.tcl
 
 check-top: $(call top_stage,6_place)
 	LEVEL=attn_array DEF=$(BUILD)/attn_array/6_place.def $(CHECK) scripts/check_floorplan.tcl

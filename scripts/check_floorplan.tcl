@@ -347,8 +347,16 @@ proc source_port {net} {
   return ""
 }
 
+# Spare flops lie on no chain. The spare section below holds them.
+proc is_spare {instance} {
+  regexp {^spare_c[0-9]+_} [$instance getName]
+}
+
 set flops {}
 foreach instance [$block getInsts] {
+  if {[is_spare $instance]} {
+    continue
+  }
   if {[string match {SDFH*} [[$instance getMaster] getName]]} {
     lappend flops $instance
   } elseif {[string match {DFF*} [[$instance getMaster] getName]]} {
@@ -496,5 +504,253 @@ foreach {pattern per_block} $scan_block_chains {
     }
   }
 }
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+set kind_cells  [dict create]
+set kind_counts [dict create]
+foreach {kind cell count} $spare_kinds {
+  dict set kind_cells $kind $cell
+  dict set kind_counts $kind $count
+}
+set clock_ports [lsort -unique [lmap chain $scan_chains {lindex $chain 0}]]
+
+proc plain_name {instance} {
+  string map {\\ {}} [$instance getName]
+}
+
+proc pin_name {iterm} {
+  return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
+proc is_register {instance} {
+  regexp {^(SDF|DFF)} [[$instance getMaster] getName]
+}
+
+# Cluster and kind of a spare or tie, {} for any other cell
+proc spare_of {instance} {
+  if {[regexp {^spare_(c[0-9]+)_([a-z0-9]+)_([0-9]+)$} [plain_name $instance] -> cluster kind index]} {
+    return [list $cluster $kind $index]
+  }
+  return {}
+}
+
+# Port and gating of a clock net, traced back through buffers, inverters
+# and clock gates; {} where no clock port drives it
+proc clock_root {net} {
+  set gated 0
+  for {set hops 0} {$hops < 64} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $gated]
+      }
+    }
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $drivers] != 1} {
+      return {}
+    }
+    set master [[[lindex $drivers 0] getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      set input CLK
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set input A
+    } else {
+      return {}
+    }
+    set net [[[lindex $drivers 0] findITerm $input] getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+# A spare flop's clock is a clock port's net before the tree, and after it a
+# leaf that an ungated buffer drives and that reaches only clock pins of
+# registers. The reason is returned where it is neither.
+proc spare_clock_fault {net} {
+  global clock_ports
+  if {$net eq "NULL"} {
+    return "is open"
+  }
+  set name [$net getName]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] in $clock_ports} {
+      return ""
+    }
+  }
+  set root [clock_root $net]
+  if {![llength $root] || [lindex $root 0] ni $clock_ports} {
+    return "is on $name, which no clock port drives"
+  }
+  if {[lindex $root 1]} {
+    return "is on $name, behind a clock gate"
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    set instance [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      if {![string match BUF* [[$instance getMaster] getName]]} {
+        return "is on $name, driven by [pin_name $iterm], no clock buffer"
+      }
+      continue
+    }
+    if {![is_register $instance] || [[$iterm getMTerm] getName] ne "CLK"} {
+      return "is on $name, which also reaches [pin_name $iterm]"
+    }
+    if {![llength [spare_of $instance]]} {
+      incr registers
+    }
+  }
+  if {!$registers} {
+    return "is on $name, which clocks no register of the design"
+  }
+  return ""
+}
+
+# Spares and ties by cluster
+set spare_table [dict create]
+set cluster_kinds [dict create]
+set ties {}
+set spare_area 0.0
+foreach instance [$block getInsts] {
+  if {![is_spare $instance]} {
+    continue
+  }
+  set name [plain_name $instance]
+  set spare [spare_of $instance]
+  if {![llength $spare]} {
+    fail "$name is not named spare_cNN_KIND_I"
+    continue
+  }
+  lassign $spare cluster kind index
+  set master [[$instance getMaster] getName]
+  if {$kind eq "tie"} {
+    set cell $spare_tie_cell
+    lappend ties $instance
+  } elseif {[dict exists $kind_cells $kind]} {
+    set cell [dict get $kind_cells $kind]
+  } else {
+    fail "$name is of no spare kind in the settings"
+    continue
+  }
+  if {$master ne $cell} {
+    fail "$name is $master, not $cell"
+  }
+  if {[$instance getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "$name is [$instance getPlacementStatus], not fixed"
+  }
+  dict update cluster_kinds $cluster kinds {
+    dict incr kinds $kind
+  }
+  dict update spare_table $kind entry {
+    dict set entry cell $master
+    dict incr entry count
+    dict lappend entry areas [cell_area $instance]
+  }
+  set spare_area [expr {$spare_area + [cell_area $instance]}]
+  if {$kind eq "tie"} {
+    continue
+  }
+
+  # Inputs on the cluster's ties, the flop's clock on a clock net, outputs
+  # open
+  foreach iterm [$instance getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [pin_name $iterm]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        fail "$pin drives [$net getName], not open"
+      }
+    } elseif {$kind eq "flop" && [$mterm getName] eq "CLK"} {
+      set fault [spare_clock_fault $net]
+      if {$fault ne ""} {
+        fail "$pin $fault"
+      }
+    } elseif {$net eq "NULL"} {
+      fail "$pin is open"
+    } else {
+      set drivers [lmap driver [$net getITerms] {expr {[$driver isOutputSignal] ? $driver : [continue]}}]
+      set tie [lindex $drivers 0]
+      if {[llength $drivers] != 1 || [lrange [spare_of [$tie getInst]] 0 1] ne [list $cluster tie]} {
+        fail "$pin is on [$net getName], no tie net of $cluster"
+      }
+    }
+  }
+}
+
+# Each tie drives its own net, which reaches spare inputs of its cluster
+# alone.
+foreach tie $ties {
+  set name [plain_name $tie]
+  lassign [spare_of $tie] cluster kind index
+  set outputs [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  set net [[lindex $outputs 0] getNet]
+  if {$net eq "NULL"} {
+    fail "$name drives nothing"
+    continue
+  }
+  set net_name [$net getName]
+  if {$net_name ne "spare_${cluster}_low_$index"} {
+    fail "$name drives $net_name, not spare_${cluster}_low_$index"
+  }
+  foreach bterm [$net getBTerms] {
+    fail "$net_name reaches port [$bterm getName]"
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {[$iterm getInst] ne $tie} {
+        fail "$net_name is also driven by [pin_name $iterm]"
+      }
+      continue
+    }
+    lassign [spare_of [$iterm getInst]] load_cluster load_kind
+    if {$load_cluster ne $cluster || $load_kind in {tie ""} ||
+        ($load_kind eq "flop" && [[$iterm getMTerm] getName] eq "CLK")} {
+      fail "$net_name reaches [pin_name $iterm]"
+      continue
+    }
+    incr loads
+  }
+  if {!$loads} {
+    fail "$net_name reaches no spare input"
+  } elseif {$loads > $spare_tie_fanout} {
+    fail "$net_name reaches $loads spare inputs, more than $spare_tie_fanout"
+  }
+}
+
+# Every cluster holds each kind in the count of the settings.
+if {![dict size $cluster_kinds]} {
+  fail "no spare clusters"
+}
+dict for {cluster kinds} $cluster_kinds {
+  dict for {kind count} $kind_counts {
+    set found [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
+    if {$found != $count} {
+      fail "cluster $cluster holds $found $kind, not $count"
+    }
+  }
+}
+
+puts [format "%-10s %-22s %11s %8s %10s" kind cell per_cluster total area_um2]
+foreach kind [concat [dict keys $kind_counts] tie] {
+  if {[dict exists $spare_table $kind]} {
+    set entry [dict get $spare_table $kind]
+    set planned [expr {$kind eq "tie" ? "-" : [dict get $kind_counts $kind]}]
+    puts [format "%-10s %-22s %11s %8d %10.2f" $kind [dict get $entry cell] $planned [dict get $entry count] \
+      [tcl::mathop::+ {*}[dict get $entry areas]]]
+  }
+}
+puts [format "%-45s %8d" clusters [dict size $cluster_kinds]]
+puts [format "%-45s %8d %10.2f" "spares and ties" \
+  [tcl::mathop::+ 0 {*}[lmap entry [dict values $spare_table] {dict get $entry count}]] $spare_area]
 
 finish floorplan

@@ -11,12 +11,18 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set cells 0
 set area 0.0
 set macro_area 0.0
+set spare_cells 0
+set spare_area 0.0
 foreach instance [$block getInsts] {
   if {[[$instance getMaster] isBlock]} {
     set macro_area [expr {$macro_area + [cell_area $instance]}]
   } elseif {[logic_cell $instance]} {
     incr cells
     set area [expr {$area + [cell_area $instance]}]
+    if {[string match {spare_c*} [$instance getName]]} {
+      incr spare_cells
+      set spare_area [expr {$spare_area + [cell_area $instance]}]
+    }
   }
 }
 
@@ -66,6 +72,15 @@ puts [format "%-24s %10d" cells $cells]
 puts [format "%-24s %10.1f um2" cell_area $area]
 puts [format "%-24s %10.1f um2" placement_area $placement_area]
 puts [format "%-24s %10.1f %%" utilization $utilization]
+
+# Spare cells count in the figures above, and are given apart as well.
+if {$spare_cells} {
+  puts [format "%-24s %10d" spare_cells $spare_cells]
+  puts [format "%-24s %10.1f um2" spare_area $spare_area]
+  puts [format "%-24s %10d" cells_without_spares [expr {$cells - $spare_cells}]]
+  puts [format "%-24s %10.1f %%" utilization_without_spares \
+    [expr {100.0 * ($area - $spare_area) / $placement_area}]]
+}
 
 # Flat figure, which binds nothing: the tile's own placed cells stand in for
 # each of its instances.

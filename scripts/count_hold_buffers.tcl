@@ -4,11 +4,18 @@
 
 source scripts/read_layout.tcl
 
+proc is_spare {instance} {
+  regexp {^spare_c[0-9]+_} [$instance getName]
+}
+
 # Pin classes at the end of a chain of hold buffers
 proc sink_class {iterm} {
   set instance [$iterm getInst]
   set master   [$instance getMaster]
   set pin      [[$iterm getMTerm] getName]
+  if {[is_spare $instance]} {
+    return "spare"
+  }
   if {[$master isBlock]} {
     if {[string match scan_en* $pin]} {
       return "scan_enable"
@@ -57,7 +64,12 @@ proc net_classes {net} {
 set counts [dict create]
 set area   [dict create]
 set total  0
+set spares 0
 foreach instance [$block getInsts] {
+  if {[is_spare $instance]} {
+    incr spares
+    continue
+  }
   if {![is_hold_buffer $instance]} {
     continue
   }
@@ -87,6 +99,14 @@ foreach key [lsort [dict keys $counts]] {
   puts [format "%-32s %8d %10.2f" $key [dict get $counts $key] [dict get $area $key]]
 }
 puts [format "%-32s %8d" total $total]
+puts [format "%-32s %8d" "spare cells, not counted" $spares]
+
+# Spare inputs stay on their ties, so no hold buffer may reach one.
+dict for {key count} $counts {
+  if {"spare" in [split $key +]} {
+    fail "$count hold buffers reach spare cells ($key)"
+  }
+}
 
 # The recovery's goal for the level (settings: hold_buffer_goal)
 if {![info exists hold_buffer_goal]} {
