@@ -133,10 +133,11 @@ set setup_margin         0
 # Spare cells for metal-only fixes (doc/spares.rst), one cluster in each cell
 # of a grid over the level's registers, centred on the registers and the
 # logic that a fix is likely to touch in that cell. Each kind is named, with
-# its cell and its count in one cluster. The kit has no two-input
+# its cell and its count in one cluster; the flops' count is for each clock
+# whose registers lie in the cluster's grid cell. The kit has no two-input
 # multiplexer, so AO22 stands in, with a spare inverter for the select.
 set spare_kinds {
-  flop      SDFHx1_ASAP7_75t_L   2
+  flop      SDFHx1_ASAP7_75t_L   1
   inverter  INVx2_ASAP7_75t_L    4
   buffer    BUFx2_ASAP7_75t_L    2
   nand2     NAND2x1_ASAP7_75t_L  3
@@ -152,12 +153,15 @@ set spare_kinds {
 }
 set spare_logic       {u_seq.* u_ring.* u_entry.* g_edge*.u_edge.* u_norm.* u_out_buf.*}
 set spare_pitch       28.0
+set spare_pin_master  attn_tile
+set spare_pin_pitch   67.0
 set spare_row_length  3.0
 set spare_tie_cell    TIELOx1_ASAP7_75t_L
 set spare_tie_fanout  12
 
 # Goals of release 1.3, checked on the final layout
 set spare_reach_goal  30.0
+set spare_pin_reach_goal 40.0
 set spare_area_goal   {1.0 2.0}
 
 # =============================================================================

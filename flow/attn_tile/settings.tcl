@@ -108,7 +108,8 @@ set setup_margin         0
 # Spare cells for metal-only fixes (doc/spares.rst), one cluster in each cell
 # of a grid over the level's registers, centred on the registers and the
 # logic that a fix is likely to touch in that cell. Each kind is named, with
-# its cell and its count in one cluster. The kit has no two-input
+# its cell and its count in one cluster; the flops' count is for each clock
+# whose registers lie in the cluster's grid cell. The kit has no two-input
 # multiplexer, so AO22 stands in, with a spare inverter for the select.
 set spare_kinds {
   flop      SDFHx1_ASAP7_75t_L   1

@@ -7,13 +7,21 @@ source flow/scripts/spares.tcl
 
 read_stage 5_scan_stitch
 
-# The grid and the targets follow the legal places of the registers, since
-# global placement leaves some of them over macros.
-detailed_placement
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
+
+# The grid and the targets follow the legal places of the registers, since
+# global placement leaves some of them over macros. The design's cells then
+# go back to their global places, so the later stages start as before and
+# only the fixed spares are new.
+set global_places {}
+foreach instance [$block getInsts] {
+  if {[$instance getPlacementStatus] eq "PLACED"} {
+    lappend global_places [list $instance {*}[$instance getLocation] [$instance getOrient]]
+  }
+}
+detailed_placement
 
 # =============================================================================
 # Registers and the logic that a fix is likely to touch
@@ -43,6 +51,13 @@ foreach instance [$block getInsts] {
 }
 if {![llength $registers]} {
   error "no registers"
+}
+
+foreach entry $global_places {
+  lassign $entry instance x y orient
+  $instance setOrient $orient
+  $instance setLocation $x $y
+  $instance setPlacementStatus PLACED
 }
 
 # =============================================================================
@@ -265,9 +280,8 @@ proc port_net {name} {
 set report [open $reports/5_spares.rpt w]
 puts $report [format "%-8s %9s %9s %6s %9s  %s" cluster x_um y_um cells area_um2 clocks]
 
-set clusters 0
-set spare_count 0
-set spare_area 0.0
+# Targets of the grid's clusters
+set targets {}
 foreach key [lsort -dictionary [dict keys $cell_registers]] {
   set points [dict get $cell_anchors $key]
   set mean_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
@@ -283,8 +297,65 @@ foreach key [lsort -dictionary [dict keys $cell_registers]] {
       lassign $point x y
     }
   }
+  lappend targets [list $x $y [cluster_clocks [dict get $cell_registers $key]]]
+}
+
+# A fix in one instance of a hardened block uses this level's spares, so the
+# north-edge pins of each instance get clusters of their own, one for each
+# stretch of spare_pin_pitch along the edge that no grid cluster is near.
+# Their flops take the level's main clock.
+if {[info exists spare_pin_master]} {
+  set main_clock [lindex [cluster_clocks [lmap register $registers {lindex $register 2}]] 0]
+  set stretch [expr {int($spare_pin_pitch * $dbu)}]
+  set grid_targets $targets
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] ne $spare_pin_master} {
+      continue
+    }
+    set box [$instance getBBox]
+    set pins {}
+    foreach iterm [$instance getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {[$pin yMax] >= [$box yMax] - 2 * $dbu} {
+        lappend pins [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+      }
+    }
+    for {set from [$box xMin]} {$from < [$box xMax]} {incr from $stretch} {
+      set inside [lmap pin $pins {expr {[lindex $pin 0] >= $from && [lindex $pin 0] < $from + $stretch ? $pin : [continue]}}]
+      if {![llength $inside]} {
+        continue
+      }
+      set mean_x [expr {[tcl::mathop::+ {*}[lmap pin $inside {lindex $pin 0}]] / double([llength $inside])}]
+      set near 0
+      foreach target $grid_targets {
+        if {abs([lindex $target 0] - $mean_x) + abs([lindex $target 1] - [lindex $inside 0 1]) < $pitch} {
+          set near 1
+        }
+      }
+      if {$near} {
+        continue
+      }
+      set nearest ""
+      foreach pin $inside {
+        if {$nearest eq "" || abs([lindex $pin 0] - $mean_x) < $nearest} {
+          set nearest [expr {abs([lindex $pin 0] - $mean_x)}]
+          lassign $pin x y
+        }
+      }
+      lappend targets [list $x $y [list $main_clock]]
+    }
+  }
+}
+
+set clusters 0
+set spare_count 0
+set spare_area 0.0
+foreach target $targets {
+  lassign $target x y clocks
   set cluster [format "c%02d" $clusters]
-  set clocks [cluster_clocks [dict get $cell_registers $key]]
 
   # Spares, flops first
   set spares {}
@@ -294,6 +365,9 @@ foreach key [lsort -dictionary [dict keys $cell_registers]] {
     if {$master eq "NULL"} {
       error "no cell $cell"
     }
+    if {[$master findMTerm CLK] ne "NULL"} {
+      set count [expr {$count * [llength $clocks]}]
+    }
     for {set index 0} {$index < $count} {incr index} {
       set instance [odb::dbInst_create $block $master spare_${cluster}_${kind}_$index]
       lappend spares $instance
@@ -302,7 +376,7 @@ foreach key [lsort -dictionary [dict keys $cell_registers]] {
           continue
         }
         if {[$mterm getName] eq "CLK"} {
-          set clock [lindex $clocks [expr {$index % [llength $clocks]}]]
+          set clock [lindex $clocks [expr {$index / ($count / [llength $clocks])}]]
           [$instance findITerm CLK] connect [port_net $clock]
         } else {
           lappend inputs [$instance findITerm [$mterm getName]]
