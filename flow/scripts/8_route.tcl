@@ -22,6 +22,23 @@ read_constraints [expr {$shift_mode ? [list shift $shift_hold_sdc] : {}}] {estim
 # Global route
 # =============================================================================
 
+# Every mode holds scan enable by case analysis, so the timer gives its tree
+# no slew and repair_design passes it by, while sign-off holds it to the
+# Liberty limit (a tile's tree read 328 ps against 320). The tree is repaired
+# once with the case analysis lifted and a margin, and the modes are read
+# again.
+proc repair_scan_enable_tree {} {
+  global scan_enable_port corners
+  foreach {mode sdc} $::timing_modes {
+    foreach corner $corners {
+      set_mode ${mode}_$corner
+      unset_case_analysis [get_ports $scan_enable_port]
+    }
+  }
+  repair_design -slew_margin 10
+  read_timing_modes
+}
+
 # Where repair_design on global-route wires does not come back (the top),
 # slew, capacitance and fanout are repaired on placement wires before the
 # global route, and only timing is repaired after it.
@@ -29,6 +46,7 @@ set repair_before_route [expr {[info exists repair_design_on_placement] && $repa
 if {$repair_before_route} {
   estimate_parasitics -placement
   repair_design
+  repair_scan_enable_tree
   detailed_placement
 }
 
@@ -52,9 +70,11 @@ report_port_references $reports/8_route_reference.rpt
 # Repair on global routes
 # =============================================================================
 
+
 global_route -start_incremental
 if {!$repair_before_route} {
   repair_design
+  repair_scan_enable_tree
 }
 repair_timing -setup -setup_margin $setup_margin_routed
 repair_hold $hold_margin_route
