@@ -31,15 +31,38 @@ CHECK_RTL   ?= $(sort $(wildcard rtl/*.sv))
 SRAM_MODEL  ?= tb/fakeram_256x64.sv
 CELL_MODELS  = $(CHECKS_DIR)/cells/cells.f
 
-# Flip-flops of a netlist, each of which must sit on a chain. Spare flops
-# are left out and listed apart, because their inputs are tied and their
-# output is open until a metal-only fix joins one to a chain.
-flop_lines  = grep -E '^ *(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_' $(1)
-spare_flop  = '_ASAP7_75t_[A-Za-z]* +spare_c[0-9]+_'
-count_flops = $$($(call flop_lines,$(1)) | grep -cvE $(spare_flop))
-list_spare_flops = $(call flop_lines,$(1)) | grep -E $(spare_flop) | awk '{print $$2}' > $(2); \
-  echo "spare flops left out of the chains (inputs tied, output open; a metal-only fix joins a used one to a chain):" \
-  "$$(wc -l < $(2)), named in $(2)"
+# Flip-flops of a netlist with their roles: "spare" for a spare flop still
+# unused (SI and SE on a tie net of its own cluster, QN open), "used" for a
+# spare flop wired otherwise and "chain" for the rest. Every flop but the
+# unused spares must sit on a chain. An instance may span several lines and
+# is read up to its semicolon.
+flop_roles = awk ' \
+  function pin(text, name,   start) { \
+    start = index(text, "." name "("); \
+    if (!start) return ""; \
+    text = substr(text, start + length(name) + 2); \
+    text = substr(text, 1, index(text, ")") - 1); \
+    gsub(/[ \t]/, "", text); \
+    return text; \
+  } \
+  /^[ \t]*(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_/ { statement = ""; open = 1 } \
+  open { statement = statement " " $$0 } \
+  open && /;/ { \
+    open = 0; \
+    split(statement, words); \
+    name = words[2]; \
+    role = "chain"; \
+    if (match(name, /^spare_c[0-9]+_/)) { \
+      tie = "^" substr(name, 1, RLENGTH) "low_[0-9]+$$"; \
+      unused = pin(statement, "SI") ~ tie && pin(statement, "SE") ~ tie && pin(statement, "QN") == ""; \
+      role = unused ? "spare" : "used"; \
+    } \
+    print role, name; \
+  }' $(1)
+list_flops  = $(call flop_roles,$(1)) > $(2) && \
+  echo "unused spare flops left out of the chains (SI and SE tied, QN open): $$(grep -c '^spare ' $(2))," \
+  "spare flops in use and counted: $$(grep -c '^used ' $(2)), all flops with their roles in $(2)"
+count_flops = $$(grep -cv '^spare ' $(1))
 
 # A run passes on exit 0 and its own verdict line; a crash, a time-out or a
 # missing line fails it.
@@ -67,9 +90,9 @@ scan-shift: scan-shift-tile scan-shift-top
 scan-shift-tile: $(CELL_MODELS)
 	$(call need,$(CHECK_TILE_NETLIST))
 	@mkdir -p $(CHECKS_DIR)/scan_tile
-	@$(call list_spare_flops,$(CHECK_TILE_NETLIST),$(CHECKS_DIR)/scan_tile/spare_flops.txt)
+	@$(call list_flops,$(CHECK_TILE_NETLIST),$(CHECKS_DIR)/scan_tile/flops.txt)
 	$(SIM) -nospecify -f $(CELL_MODELS) $(CHECK_TILE_NETLIST) tests/scan_chain.sv tests/scan_shift_tile_tb.sv \
-	  --top scan_shift_tile_tb +flops=$(call count_flops,$(CHECK_TILE_NETLIST)) \
+	  --top scan_shift_tile_tb +flops=$(call count_flops,$(CHECKS_DIR)/scan_tile/flops.txt) \
 	  > $(CHECKS_DIR)/scan_tile/sim.log 2>&1; status=$$?; \
 	  sed -n '/chain  /,$$p' $(CHECKS_DIR)/scan_tile/sim.log; test $$status -eq 0
 	@$(call verdict,$(CHECKS_DIR)/scan_tile/sim.log,SCAN PASS)
@@ -77,11 +100,12 @@ scan-shift-tile: $(CELL_MODELS)
 scan-shift-top: $(CELL_MODELS)
 	$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(SRAM_MODEL))
 	@mkdir -p $(CHECKS_DIR)/scan_top
-	@$(call list_spare_flops,$(CHECK_TOP_NETLIST),$(CHECKS_DIR)/scan_top/spare_flops_top.txt)
-	@$(call list_spare_flops,$(CHECK_TILE_NETLIST),$(CHECKS_DIR)/scan_top/spare_flops_tile.txt)
+	@$(call list_flops,$(CHECK_TOP_NETLIST),$(CHECKS_DIR)/scan_top/flops_top.txt)
+	@$(call list_flops,$(CHECK_TILE_NETLIST),$(CHECKS_DIR)/scan_top/flops_tile.txt)
 	$(SIM) -nospecify -f $(CELL_MODELS) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(SRAM_MODEL) \
 	  tests/scan_chain.sv tests/scan_shift_array_tb.sv --top scan_shift_array_tb \
-	  +top_flops=$(call count_flops,$(CHECK_TOP_NETLIST)) +tile_flops=$(call count_flops,$(CHECK_TILE_NETLIST)) \
+	  +top_flops=$(call count_flops,$(CHECKS_DIR)/scan_top/flops_top.txt) \
+	  +tile_flops=$(call count_flops,$(CHECKS_DIR)/scan_top/flops_tile.txt) \
 	  > $(CHECKS_DIR)/scan_top/sim.log 2>&1; status=$$?; \
 	  sed -n '/chain  /,$$p' $(CHECKS_DIR)/scan_top/sim.log; test $$status -eq 0
 	@$(call verdict,$(CHECKS_DIR)/scan_top/sim.log,SCAN PASS)
