@@ -614,6 +614,7 @@ proc spare_clock_fault {net} {
 # Spares and ties by cluster
 set spare_table [dict create]
 set cluster_kinds [dict create]
+set flop_clocks [dict create]
 set ties {}
 set spare_area 0.0
 foreach instance [$block getInsts] {
@@ -673,6 +674,8 @@ foreach instance [$block getInsts] {
       set fault [spare_clock_fault $net]
       if {$fault ne ""} {
         fail "$pin $fault"
+      } else {
+        dict lappend flop_clocks $cluster [lindex [clock_root $net] 0]
       }
     } elseif {$net eq "NULL"} {
       fail "$pin is open"
@@ -727,15 +730,35 @@ foreach tie $ties {
   }
 }
 
-# Every cluster holds each kind in the count of the settings.
+# Every cluster holds each kind in the count of the settings. The flop
+# count applies to each clock that the cluster's flops take, since a cluster
+# among registers of two clocks gets flops on both.
 if {![dict size $cluster_kinds]} {
   fail "no spare clusters"
 }
+if {![dict exists $kind_counts flop]} {
+  fail "the settings name no spare flop"
+}
+set clock_clusters [dict create]
 dict for {cluster kinds} $cluster_kinds {
   dict for {kind count} $kind_counts {
     set found [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
+    if {$kind eq "flop"} {
+      if {!$found} {
+        fail "cluster $cluster holds no flop"
+      }
+      continue
+    }
     if {$found != $count} {
       fail "cluster $cluster holds $found $kind, not $count"
+    }
+  }
+  set clocks [expr {[dict exists $flop_clocks $cluster] ? [dict get $flop_clocks $cluster] : {}}]
+  foreach clock [lsort -unique $clocks] {
+    dict incr clock_clusters $clock
+    set found [llength [lsearch -all -exact $clocks $clock]]
+    if {$found != [dict get $kind_counts flop]} {
+      fail "cluster $cluster holds $found flops on $clock, not [dict get $kind_counts flop]"
     }
   }
 }
@@ -745,11 +768,17 @@ foreach kind [concat [dict keys $kind_counts] tie] {
   if {[dict exists $spare_table $kind]} {
     set entry [dict get $spare_table $kind]
     set planned [expr {$kind eq "tie" ? "-" : [dict get $kind_counts $kind]}]
+    if {$kind eq "flop"} {
+      set planned "$planned/clock"
+    }
     puts [format "%-10s %-22s %11s %8d %10.2f" $kind [dict get $entry cell] $planned [dict get $entry count] \
       [tcl::mathop::+ {*}[dict get $entry areas]]]
   }
 }
 puts [format "%-45s %8d" clusters [dict size $cluster_kinds]]
+dict for {clock count} $clock_clusters {
+  puts [format "%-45s %8d" "clusters with flops on $clock" $count]
+}
 puts [format "%-45s %8d %10.2f" "spares and ties" \
   [tcl::mathop::+ 0 {*}[lmap entry [dict values $spare_table] {dict get $entry count}]] $spare_area]
 

@@ -23,14 +23,16 @@ foreach {kind cell count} $spare_kinds {
 }
 
 set registers {}
+set spares {}
 set spare_area 0.0
 set own_area 0.0
 foreach instance [$block getInsts] {
   set name [plain_name $instance]
-  if {[regexp {^spare_c[0-9]+_([a-z0-9]+)_[0-9]+$} $name -> kind]} {
+  if {[regexp {^spare_(c[0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> cluster kind]} {
     set spare_area [expr {$spare_area + [cell_area $instance]}]
     if {[dict exists $positions $kind]} {
       dict lappend positions $kind [centre $instance]
+      lappend spares [list $cluster {*}[centre $instance]]
     } elseif {$kind ne "tie"} {
       fail "$name is of no spare kind in the settings"
     }
@@ -94,6 +96,82 @@ dict for {kind points} $positions {
 }
 puts [format "%-24s %10d" registers [llength $registers]]
 puts [format "%-24s %10.1f um" reach_goal $spare_reach_goal]
+
+# =============================================================================
+# Tile pins
+# =============================================================================
+
+# A fix in one tile instance is made in the top's metal with the top's
+# spares, so each instance's north-edge pins are held to the pin goal. A
+# pin belongs to the north edge when its shape lies within edge_band of the
+# instance's top and touches neither side, since the side pins near the
+# corners belong to the inner and outer edges.
+if {[info exists tile_master]} {
+  if {![info exists spare_pin_reach_goal]} {
+    fail "no spare_pin_reach_goal in the settings of $level"
+    set spare_pin_reach_goal 0.0
+  }
+  set edge_band 2.0
+  set tiles {}
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] isBlock] && [[$instance getMaster] getName] eq $tile_master} {
+      lappend tiles [list [plain_name $instance] $instance]
+    }
+  }
+  if {![llength $tiles]} {
+    fail "no instance of $tile_master"
+  }
+
+  puts ""
+  puts [format "%-18s %6s %5s %9s  %-16s %s" tile orient pins worst_um pin cluster]
+  foreach entry [lsort -dictionary -index 0 $tiles] {
+    lassign $entry tile instance
+    lassign [box_microns [$instance getBBox]] left bottom right top
+    set pins 0
+    set worst -1.0
+    set worst_pin ""
+    set worst_cluster ""
+    foreach iterm [$instance getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lassign [box_microns [$iterm getBBox]] x0 y0 x1 y1
+      if {$y0 < $top - $edge_band || $x0 < $left + 0.01 || $x1 > $right - 0.01} {
+        continue
+      }
+      incr pins
+      set x [expr {($x0 + $x1) / 2}]
+      set y [expr {($y0 + $y1) / 2}]
+      set nearest Inf
+      set nearest_cluster none
+      foreach spare $spares {
+        lassign $spare cluster spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set nearest_cluster $cluster
+        }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_pin [$mterm getName]
+        set worst_cluster $nearest_cluster
+      }
+    }
+    if {!$pins} {
+      fail "$tile has no pin on its north edge"
+      continue
+    }
+    puts [format "%-18s %6s %5d %9.2f  %-16s %s" $tile [$instance getOrient] $pins $worst $worst_pin $worst_cluster]
+    if {$worst > $spare_pin_reach_goal} {
+      fail [format "%s pin %s %.2f um from the nearest spare, beyond %.1f um" $tile $worst_pin $worst \
+        $spare_pin_reach_goal]
+    }
+  }
+  puts [format "%-24s %10.1f um" pin_reach_goal $spare_pin_reach_goal]
+  puts "pins on the inner and outer edges face channels without cells and are outside the reach goal"
+}
 
 # =============================================================================
 # Area
