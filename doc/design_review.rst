@@ -483,3 +483,80 @@ been done; a row that says open is open.
      - The documents stand, and the hold repair with the router's option
        is in tools/hold_repair.tcl.
      - A search of the flow scripts for router-only options.
+
+6 Review of the Spare Cells
+===========================
+
+The spare-cell plan of release 1.3 (Spare Cells for Metal-Only Fixes,
+sections 1 to 6), its insertion stage and the layouts of its first builds
+were reviewed by a reviewer with no part in them, who worked the cases below
+through the plan: each named fix case traced to the spares in the layout,
+with its routes and its timing at SS, a spare flop put into use under scan
+shift and four-state simulation, the spares under equivalence, the tile's
+sixteen copies, and timing, displacement and routing near the clusters. The
+fix column says what has been done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The build whose insertion stage saved the legalized placement met
+       setup at SS by +12.2 ps on the top against the goal of +53.8 ps: the
+       tree stage's hold repair put two delay cells (81 and 108 ps) on
+       seq_keys[0] ahead of its port buffer, where the earlier build had
+       +147 ps and no delay cell. The later stages started from a placement
+       that release 1.2 never had.
+     - high
+     - The stage finds the registers' places on a legalized placement and
+       then returns every design cell to its global place, so the later
+       stages start as in 1.2 with only the fixed spares added.
+     - Top sign-off of the release build against the setup goal
+       (runs/spares_1.3.rst).
+   * - S2
+     - A fix in one tile instance uses the top's spares, but in the south
+       tiles every pin was 41 to 161 um from a top cluster, and the plan
+       had no case or goal for such a fix.
+     - medium
+     - The top adds a cluster on the mid channel beside each south tile's
+       north-edge pins (one a tile width). The plan states that the inner
+       and outer pins face channels without cells, so a fix on a link
+       between tiles of one row needs a metal variant of the tile.
+     - make spares: the reach from every north-edge pin of each tile
+       instance to the nearest top spare, against 40 um.
+   * - S3
+     - The scan shift check left spare flops out by name, so a copy of the
+       tile netlist with spare_c05_flop_0 joined to a chain shifted
+       correctly and still failed (2,458 flops on chains, 2,457 counted).
+     - medium
+     - A spare flop is left out only while it is unused (scan input and
+       enable on a spare tie net, output open); a used one counts with the
+       chain.
+     - make scan-shift on the base netlists and on a copy with one spare
+       flop on a chain (runs/spares_1.3.rst).
+   * - S4
+     - The plan said that a used spare flop shares its chain neighbours'
+       leaf, but spare flops hang on ungated leaves while most chain flops
+       in the PE regions sit behind a clock gate; trial hops read 1.4 and
+       1.7 ps of shift-mode hold at FF on placement wires.
+     - low
+     - The plan now says so and pads such a hop with a spare buffer; a
+       fix's run gives the scan-input hold at FF in the shift mode.
+     - scan_in_hold_ff_shift in the finish report of a fix's run, at least
+       +2 ps.
+   * - S5
+     - Case T1 planned two new flops and a new clock crossing for one more
+       STATUS bit, but the netlist keeps every bit of the snapshot and its
+       ring-side copy, so a new bit needs only an AO22 and an inverter at
+       the snapshot flop's load gate; T1 had set the top's second flop in
+       each cluster (39 flops, 14 um2, 0.05 mW).
+     - low
+     - T1 is traced onto the existing path, and each cluster holds one flop
+       for each clock of its grid cell.
+     - The plan's case table and the floorplan check's flop count per
+       clock.

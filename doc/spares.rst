@@ -59,13 +59,13 @@ spare inverter.
 ==== ===================================================== ======================================================
 Case RTL change                                            Spares used
 ==== ===================================================== ======================================================
-T1   One more STATUS bit: a new condition in the           Sequencer cluster: 1 flop (clk) for the condition.
-     sequencer, captured into snapshot_data with the       Ring cluster: 1 flop (clk) for the snapshot bit, with
-     other 95 bits (attn_ring, clk), copied into           an AO22 and an inverter as its load multiplexer; 1
-     status_copy on ring_clk, and read through the         flop (ring_clk) for the copy, with an AOI22 and an
-     STATUS read multiplexer                               inverter as its multiplexer and a NOR2 for ring_rst;
-                                                           a NAND2 and an AOI21 to gate the bit into the read
-                                                           value
+T1   One more STATUS bit: a new condition in the           Sequencer cluster: 1 flop (clk) where the condition
+     sequencer, taken into an unused bit of the            must be registered. Ring cluster: an AO22 and an
+     snapshot. The netlist keeps every bit of              inverter in place of the load gate of that bit's
+     snapshot_data and status_copy (bits 3 and 8 to        snapshot flop (an AND2 of its output and the load
+     31 load zero), with their load, ring reset and        enable's complement). The copy and the read need no
+     read multiplexer, so only the snapshot bit's          spare, and no new crossing arises
+     input changes
 T2   One more qualifying term on seq_done                  Sequencer cluster: a NAND2 and an inverter; a flop if
      (``ports_open & (state == WRITE) & group_written``    the term must be registered
      and the new term)
@@ -85,20 +85,22 @@ T8   A new connection too fast for hold, or too long to    1 or 2 buffers in ser
      drive, as any of the above adds one
 ==== ===================================================== ======================================================
 
-One cluster holds the largest case that falls on one cluster (T1's ring part:
-two flops, two multiplexers, three inverters, a NOR2, a NAND2 and an AOI21),
-with the cells of a second, smaller case beside it, so that two independent
-fixes can meet in one region. The tile needs no second flop in a cluster: its
-cases need one flop at most, and every tile register has two clusters within
-reach (section 3).
+No case needs more than one flop in one place, so a cluster holds one flop
+for each clock whose registers lie in its grid cell: one on clk in most
+clusters, and one on clk and one on ring_clk at the ring slice, for a
+ring-side case such as a new CONTROL bit. The gates cover the largest case
+(T4 or T7 with T8: a multiplexer, two inverters, a NAND2 and two buffers)
+and a second, smaller case beside it, so that two independent fixes can
+meet in one region.
 
 The mix of one cluster is given in the following table. The counts are the
-same in every cluster of a level.
+same in every cluster of a level, and the flop's is for each clock of the
+cluster.
 
 ========= ================= ====== ====== ==================================
 Kind      Cell              Tile   Top    Area (um2)
 ========= ================= ====== ====== ==================================
-flop      SDFHx1_ASAP7_75t_L 1     2      0.365
+flop      SDFHx1_ASAP7_75t_L 1     1      0.365
 inverter  INVx2_ASAP7_75t_L 4      4      0.058
 buffer    BUFx2_ASAP7_75t_L 2      2      0.073
 nand2     NAND2x1_ASAP7_75t_L 3    3      0.087
@@ -118,23 +120,31 @@ chain like any other register. The gates are LVT, the level's main flavour,
 and of drive x1 or x2, the smallest that synthesis may use. The tie kinds
 give a fix a constant without routing to a far tie cell. Each cluster also
 holds the tie cells that hold its spares' inputs low, one for every 12
-inputs: 3 in a tile cluster and 4 in a top cluster.
+inputs: 4 in a cluster of either level (41 inputs in the tile, 44 in the
+top).
 
 3 Placement
 ===========
 
 The insertion stage (``flow/scripts/5_spares.tcl``) runs after the scan
 chains are stitched on the first global placement, so the spares take no
-place on a chain. It lays a grid over the bounding box of the level's
-registers, in square cells of about ``spare_pitch``. Each cell that holds
+place on a chain. It finds the registers' places on a legalized placement,
+since global placement leaves some registers over macros (the sequencer's
+broadcast registers over a tile, which legalization moves into the mid
+channel), and then returns the design's cells to their global places, so
+that the later stages start as in release 1.2 with only the fixed spares
+added. It lays a grid over the bounding box of the level's registers, in
+square cells of about ``spare_pitch``. Each cell that holds
 registers gets one cluster. The cluster's target is the placed cell nearest
 the mean position of the registers and named logic in that grid cell, so a
 cluster sits among the logic that it serves and never on a macro.
 
 The cells of a cluster fill rows of about 3 um around the target, flops
-first, on sites that no fixed cell, macro halo, placement blockage or region
-edge takes. In the tile, a cluster inside a PE region joins that region's
-group. Every spare is then fixed and set dont_touch, so detailed placement
+first, on sites that no fixed cell, macro halo, hard placement blockage or
+region edge takes. The mid channel's soft blockage does not keep them out,
+since registers stand there. In the tile, a spare that lies inside a PE region joins
+that region's group, and a cluster may reach across the gap between two
+regions. Every spare is then fixed and set dont_touch, so detailed placement
 moves the design's cells around it, and no repair resizes, moves or buffers
 it.
 
@@ -143,10 +153,23 @@ centre of a grid cell of side p leaves every register of that cell within a
 Manhattan distance of about p. The tile's 66 um of registers are divided
 into 4 x 4 cells of 16.5 um (``spare_pitch`` 17), which leaves 3.5 um of the
 20 um goal for the target's offset from the centre and the cluster's own
-extent. The top's registers span the 644 um north strip and the 78 um spine,
-in cells of about 31 um (``spare_pitch`` 32), which leaves about 1 um of the
-30 um goal at a corner. The reach script measures the result on the final
-layout.
+extent. The top's registers span the 644 um north strip, the 78 um spine and
+the mid channel, in cells of about 27 um (``spare_pitch`` 28), which leaves
+3 um of the 30 um goal. A pitch of 32 um left 0.2 um on a trial placement,
+at the edge units' registers between two columns of clusters. The reach
+script measures the result on the final layout.
+
+A fix in the tile changes all sixteen instances, so a fix in one instance is
+made at the top, at that instance's pins, with the top's spares. The north
+tiles' north-edge pins (key, value and their valid flags) face the north
+strip and its clusters. The south tiles' north-edge pins face the mid
+channel, so the stage adds a cluster on the mid channel beside each south
+tile (``spare_pin_pitch`` 67, one for each tile width) where no grid cluster
+is near. The key and value pins span 64 um of the tile's edge, so the
+farthest pin lies about 32 um from its cluster, and the goal for these pins
+is 40 um. The inner and outer pins face the plain channels, which hold no
+cells: a fix on the score, broadcast or drain link of one instance needs a
+metal variant of the tile itself.
 
 4 Connection
 ============
@@ -174,10 +197,9 @@ across the placed tree.
 The flops stay out of the tree's balancing. They are placed on their clock
 port's net, taken off before the tree is built, and after it each joins the
 nearest leaf net of its clock that no clock gate stops, as one more load
-(``flow/scripts/spares.tcl``). A cluster's flops take the clocks of the
-registers in its grid cell, in turn by their share: the clusters at the ring
-slice hang one flop on ring_clk and one on clk, and every other flop is on
-clk.
+(``flow/scripts/spares.tcl``). A cluster has one flop for each clock of the
+registers in its grid cell: the clusters at the ring slice hang one flop on
+ring_clk and one on clk, and every other flop is on clk.
 
 The cost of this choice, predicted from the kit's typical Liberty, is given
 in the following table. A spare flop adds 0.49 fF of pin capacitance and a
@@ -190,8 +212,8 @@ pin and wire on the leaf.
 ============================= ============ ============ =================
 Figure                        Tile, each   Top          Block
 ============================= ============ ============ =================
-Spare flops                   16           72           328
-Clock power at TT             0.022 mW     0.101 mW     0.46 mW
+Spare flops                   16           48           304
+Clock power at TT             0.022 mW     0.067 mW     0.43 mW
 Insertion delay and skew      +1 ps at most on the leaves that carry one
 ============================= ============ ============ =================
 
@@ -203,12 +225,16 @@ enables are tied low with the rest. A fix that puts a spare flop into use
 also joins it to the nearest chain by metal: the scan output of the flop
 before it on the chain is moved to the spare's scan input, the spare's output
 to the next flop's scan input, and its scan enable to the scan_en net. The
-spare flop and the chain's flops share the same leaf clocks, so the new hop
-has the hold of any other short hop in the chain, and a spare buffer pads it
-where the fix's timing run asks for one.
+spare flop hangs on an ungated leaf, while most chain flops in the PE
+regions are behind a PE clock gate, so the new hop's hold differs from its
+neighbours' (1.4 ps at FF in the shift mode on a trial hop in the tile). A
+spare buffer pads it, and the fix's run gives the hold at the scan inputs at
+FF in the shift mode, which must stay at least +2 ps.
 
-The scan shift check counts every flop of the netlist less the spare flops,
-and lists the spare flops apart by name, with this reason.
+The scan shift check counts every flop of the netlist less the unused spare
+flops, those whose scan input and scan enable are still on a spare tie net
+and whose output is open, and lists them apart by name, with this reason. A
+spare flop that a fix joins to a chain is counted with the chain's flops.
 
 5 Routing Room
 ==============
@@ -243,6 +269,8 @@ Spare-cell area, each level            none                      1% to 2% of the
                                                                  standard-cell area
 Reach, register to nearest spare of    none                      30 um top, 20 um tile, by
 each kind, Manhattan                                             kind, on the final DEF
+Reach, north-edge pin of each tile     none                      40 um, to the nearest top
+instance to the top's spares                                     cluster
 Top standard-cell area with spares     7,234.9 um2               at most 7,400 um2
 Block power at TT on the workload      141.81 mW                 at most 142.5 mW
 Hold cells                             top 2,323, tile 193       at most 4,000 and 300, spares
@@ -260,17 +288,17 @@ following table. The area share is of release 1.2's standard-cell area.
 ============================= ================== ================== ==================
 Figure                        Tile, each         Top                Block
 ============================= ================== ================== ==================
-Clusters                      16                 36                 292
-Spare cells with their ties   400                936                7,336
-Area                          37.6 um2 (1.32%)   97.6 um2 (1.35%)   699 um2
-Leakage at TT                 0.3 uW             0.8 uW             6 uW
-Power at TT on the workload   0.022 mW           0.102 mW           0.46 mW
+Clusters                      16                 46                 302
+Spare cells with their ties   400                1,151              7,551
+Area                          37.6 um2 (1.32%)   108.3 um2 (1.50%)  709 um2
+Leakage at TT                 0.4 uW             1.0 uW             7 uW
+Power at TT on the workload   0.022 mW           0.068 mW           0.43 mW
 ============================= ================== ================== ==================
 
 The spares' inputs are constant, so they draw no switching power, and their
 power is the spare flops' clock power and leakage. The block is predicted at
-141.81 + 0.46 = 142.27 mW at TT, under the 142.5 mW goal, and the top's
-standard-cell area at 7,234.9 + 97.6 = 7,332.5 um2, under 7,400 um2. The
+141.81 + 0.43 = 142.24 mW at TT, under the 142.5 mW goal, and the top's
+standard-cell area at 7,234.9 + 108.3 = 7,343.2 um2, under 7,400 um2. The
 placed-cell counts in the README and the size rows give the spares apart
 from the design's own cells, and the final utilization is given with and
 without them.
