@@ -347,8 +347,37 @@ u_query_buf.u_sram.u_ram   (343.460, 107.616)   N
 u_out_buf.u_sram.u_ram     (284.040, 2.160)     FN
 ========================== ==================== ============
 
-9 Not Checked
+9 Spare Cells
 =============
+
+Both levels hold spare cells in their base layers for metal-only fixes
+(Spare Cells for Metal-Only Fixes). The spares are part of the GDS, the
+netlists and the views like any other cell: their inputs are tied low
+through tie cells of their own, their outputs are open, and each spare flop
+hangs on a leaf of the clock tree, so it draws clock power and counts among
+the registers that a timer reads. Each level's spare list (instance, kind,
+cluster, place and the net of each input) is written to
+``build/LEVEL/reports/spares.csv`` by ``make spares``.
+
+The spares are given in the following table.
+
+========== ======== ============ ============ ============================
+Level      Clusters Cells, ties  Area (um2)   Spare flops
+========== ======== ============ ============ ============================
+attn_tile  16       400          37.6         16, on clk
+attn_array 46       1,151        108.3        47, of which 1 on ring_clk
+========== ======== ============ ============ ============================
+
+A metal-only fix keeps the abstract, the pins and the base layers: the
+outline, the pin shapes and places, the cells, their places and the fill
+stay exactly as delivered, and only the metal and via layers change. The
+LEF of the top therefore stays valid across such a fix, and the timing views,
+netlists, parasitics and constraints are delivered again with it. A fix in
+the tile changes all sixteen instances; a fix in one instance is made with
+the top's spares at that instance's pins.
+
+10 Not Checked
+==============
 
 The following was not checked at either level:
 

@@ -164,17 +164,17 @@ later. A message with ``valid`` high, ``resp`` low and ``id`` equal to
 of an unused address returns zero, and a write to it or to a read-only
 register changes nothing. Every other message passes unchanged.
 
-============ ====== ======== ======= ===================================================
-Address      Name   Access   Reset   Function
-============ ====== ======== ======= ===================================================
-0            CONTROL RW      0       bit 0 HOLD: seq_ready is held low while set
-1            STATUS RO       0       bit 0 BUSY, bit 1 OUT_PENDING, bit 2 HELD (from
-                                     release 1.1, section 4.1), bits 7:4 NaN flags of the
-                                     last group's rows
-2            GROUPS RO       0       groups done since rst_n, wraps at 2^32
-3            CYCLES RO       0       cycles from the last group's start to its done
-4            SCRATCH RW      0       no effect on the array
-============ ====== ======== ======= ===================================================
+============ ======== ======== ======= ====================================================
+Address      Name     Access   Reset   Function
+============ ======== ======== ======= ====================================================
+0            CONTROL  RW       0       bit 0 HOLD: seq_ready is held low while set
+1            STATUS   RO       0       bit 0 BUSY, bit 1 OUT_PENDING, bit 2 HELD (from
+                                       release 1.1, section 4.1), bits 7:4 NaN flags of the
+                                       last group's rows
+2            GROUPS   RO       0       groups done since rst_n, wraps at 2^32
+3            CYCLES   RO       0       cycles from the last group's start to its done
+4            SCRATCH  RW       0       no effect on the array
+============ ======== ======== ======= ====================================================
 
 STATUS, GROUPS and CYCLES live in the clk domain and reach the ring slice as a
 snapshot through a four-phase handshake, renewed about every eight ring_clk
@@ -227,7 +227,7 @@ Case                                  HELD reads 1 from
 ===================================== =============================================
 no group running                      at most 22 ring_clk cycles plus 22 clk cycles
                                       after the write (about 250 ns)
-a group running when HOLD reaches    at most the later of the bound above and 10
+a group running when HOLD reaches     at most the later of the bound above and 10
 the sequencer, also one accepted      ring_clk cycles plus 7 clk cycles after that
 after the write or in the race below  group's ``seq_done``
 ===================================== =============================================

@@ -97,23 +97,23 @@ The mix of one cluster is given in the following table. The counts are the
 same in every cluster of a level, and the flop's is for each clock of the
 cluster.
 
-========= ================= ====== ====== ==================================
-Kind      Cell              Tile   Top    Area (um2)
-========= ================= ====== ====== ==================================
-flop      SDFHx1_ASAP7_75t_L 1     1      0.365
-inverter  INVx2_ASAP7_75t_L 4      4      0.058
-buffer    BUFx2_ASAP7_75t_L 2      2      0.073
-nand2     NAND2x1_ASAP7_75t_L 3    3      0.087
-nor2      NOR2x1_ASAP7_75t_L 3     3      0.087
-aoi21     AOI21x1_ASAP7_75t_L 1    1      0.117
-oai21     OAI21x1_ASAP7_75t_L 1    1      0.117
-aoi22     AOI22x1_ASAP7_75t_L 1    1      0.146
-oai22     OAI22x1_ASAP7_75t_L 1    1      0.146
-mux2      AO22x1_ASAP7_75t_L 1     1      0.131
-xor2      XOR2x2_ASAP7_75t_L 1     1      0.160
-tiehi     TIEHIx1_ASAP7_75t_L 1    1      0.044
-tielo     TIELOx1_ASAP7_75t_L 1    1      0.044
-========= ================= ====== ====== ==================================
+========= ===================== ====== ====== ==========
+Kind      Cell                  Tile   Top    Area (um2)
+========= ===================== ====== ====== ==========
+flop      SDFHx1_ASAP7_75t_L    1      1      0.365
+inverter  INVx2_ASAP7_75t_L     4      4      0.058
+buffer    BUFx2_ASAP7_75t_L     2      2      0.073
+nand2     NAND2x1_ASAP7_75t_L   3      3      0.087
+nor2      NOR2x1_ASAP7_75t_L    3      3      0.087
+aoi21     AOI21x1_ASAP7_75t_L   1      1      0.117
+oai21     OAI21x1_ASAP7_75t_L   1      1      0.117
+aoi22     AOI22x1_ASAP7_75t_L   1      1      0.146
+oai22     OAI22x1_ASAP7_75t_L   1      1      0.146
+mux2      AO22x1_ASAP7_75t_L    1      1      0.131
+xor2      XOR2x2_ASAP7_75t_L    1      1      0.160
+tiehi     TIEHIx1_ASAP7_75t_L   1      1      0.044
+tielo     TIELOx1_ASAP7_75t_L   1      1      0.044
+========= ===================== ====== ====== ==========
 
 The flop is the scan flop that the scan swap uses, so a used spare can join a
 chain like any other register. The gates are LVT, the level's main flavour,
@@ -214,7 +214,7 @@ Figure                        Tile, each   Top          Block
 ============================= ============ ============ =================
 Spare flops                   16           48           304
 Clock power at TT             0.022 mW     0.067 mW     0.43 mW
-Insertion delay and skew      +1 ps at most on the leaves that carry one
+Insertion and skew, a leaf    1 ps at most 1 ps at most  1 ps at most
 ============================= ============ ============ =================
 
 4.3 Scan
