@@ -409,11 +409,10 @@ spares: $(BUILD)/attn_tile/reports/9_finish.rpt $(BUILD)/attn_array/reports/9_fi
 	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/final/attn_tile.def $(CHECK) scripts/spare_reach.tcl
 	LEVEL=attn_array DEF=$(BUILD)/attn_array/final/attn_array.def $(CHECK) scripts/spare_reach.tcl
 
-# Utilization of each final layout against the ceiling, with and without
-# the spares
+# Utilization of each final layout, with and without the spares
 final-utilization: $(BUILD)/attn_tile/reports/9_finish.rpt $(BUILD)/attn_array/reports/9_finish.rpt
-	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/final/attn_tile.def STAGE=placed $(CHECK) scripts/check_utilization.tcl
-	LEVEL=attn_array DEF=$(BUILD)/attn_array/final/attn_array.def STAGE=placed $(CHECK) scripts/check_utilization.tcl
+	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/final/attn_tile.def STAGE=final $(CHECK) scripts/check_utilization.tcl
+	LEVEL=attn_array DEF=$(BUILD)/attn_array/final/attn_array.def STAGE=final $(CHECK) scripts/check_utilization.tcl
 
 check-top: $(call top_stage,6_place)
 	LEVEL=attn_array DEF=$(BUILD)/attn_array/6_place.def $(CHECK) scripts/check_floorplan.tcl

@@ -104,8 +104,12 @@ if {$level eq "attn_array" && [info exists ::env(TILE_REPORT)] && [file exists $
 # =============================================================================
 
 # The starting figure is judged on the floorplan of the synthesized netlist,
-# the ceiling on a placed design.
-if {[info exists ::env(STAGE)] && $::env(STAGE) eq "placed"} {
+# the ceiling on a placed design. The final layout's figure, with the tree,
+# port buffers and hold cells, is reported and binds nothing.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "floorplan"}]
+if {$stage eq "final"} {
+  puts "note: the final utilization is reported, not judged"
+} elseif {$stage eq "placed"} {
   if {$utilization > $utilization_ceiling} {
     fail [format "utilization %.1f%% above the ceiling of %.1f%%" $utilization $utilization_ceiling]
   }
