@@ -200,6 +200,16 @@ puts [format "figure corner=%s check=hold wns_ps=%.1f tns_ps=%.1f failing=%d" $c
 
 judge "setup" $setup_worst
 judge "hold" $hold_worst
+
+# Goals of release 1.3 on the routed levels (Spare Cells for Metal-Only
+# Fixes, section 6): setup at SS no more than 5 ps below release 1.2's
+# +56.8 ps, hold at FF at least +2 ps
+if {$routed && $code eq "SS" && $setup_worst < 51.8} {
+  fail [format "setup %.1f ps below the goal of +51.8 ps" $setup_worst]
+}
+if {$routed && $code eq "FF" && $hold_worst < 2.0} {
+  fail [format "hold %.1f ps below the goal of +2.0 ps" $hold_worst]
+}
 if {!$routed} {
   puts "note: no parasitics, so wires and the clock tree are left out"
 }

@@ -212,13 +212,15 @@ set clock_skew_max       100
 # recovery's goals ask sign-off's setup at SS to stay within 5 ps of 1.1's,
 # and a tile repaired to 0 lost 9 ps there against T6 (run T9; run T10 with
 # this margin read +51.7 ps on sign-off's extraction for 9 um2 more cells).
-# The final margin is 3 ps at the top: with the spares in place the flow read
-# the output SRAM's data inputs 0.8 ps better than sign-off, which read
-# +1.4 ps at FF against the goal of +2 ps (runs/spares_1.3.rst).
+# The final margin is 5 ps at the top. With the spares in place sign-off read
+# +1.4 ps at FF at the output SRAM's data inputs, 0.8 ps less than the flow,
+# and with a margin of 3 ps flat timing read +1.5 ps on a query port path,
+# whose budget counts from the flat mean arrival, against the goal of +2 ps
+# (runs/spares_1.3.rst).
 set setup_margin_routed  50
 set hold_margin_cts      3
 set hold_margin_route    3
-set hold_margin_final    3
+set hold_margin_final    5
 set hold_cells           {HB4xp67_ASAP7_75t_R}
 
 # Goal of the recovery of release 1.2 for the hold cells of the final
