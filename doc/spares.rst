@@ -169,7 +169,9 @@ is near. The key and value pins span 64 um of the tile's edge, so the
 farthest pin lies about 32 um from its cluster, and the goal for these pins
 is 40 um. The inner and outer pins face the plain channels, which hold no
 cells: a fix on the score, broadcast or drain link of one instance needs a
-metal variant of the tile itself.
+metal variant of the tile itself. No ungated leaf runs on the mid channel,
+so the flops of these clusters hang on leaves of the north row's local
+trees, about 80 um away (``runs/spares_1.3.rst``, section 3).
 
 4 Connection
 ============

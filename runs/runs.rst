@@ -57,6 +57,14 @@ T11    attn_tile  GDS              +52.3     0        +2.5     0         0     2
 A22    attn_array GDS              +74.6     0        +2.3     0         0     7,260.3      recovery_1.2.rst
 T12    attn_tile  GDS              +52.1     0        +2.8     0         0     2,842.4      release_1.2.rst
 A23    attn_array GDS              +58.8     0        +2.2     0         0     7,234.9      release_1.2.rst
+T13    attn_tile  GDS              +51.6     0        +2.6     0         0     n/a          spares_1.3.rst
+A24    attn_array GDS              +75.3     0        +2.1     0         0     n/a          spares_1.3.rst
+T14    attn_tile  GDS              +55.1     0        +2.5     0         0     n/a          spares_1.3.rst
+A25    attn_array GDS              +12.2     0        +2.2     0         0     n/a          spares_1.3.rst
+T15    attn_tile  GDS              +51.3     0        +2.7     0         0     2,872.7      spares_1.3.rst
+A26    attn_array GDS              +77.7     0        +2.2     0         0     7,311.2      spares_1.3.rst
+A27    attn_array GDS              +77.7     0        +3.2     0         0     7,312.1      spares_1.3.rst
+A28    attn_array GDS              +70.8     0        +5.1     0         0     7,315.4      release_1.3.rst
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 
 The hold figures are the unpadded port paths of an ideal clock and are not
@@ -114,3 +122,7 @@ sign-off does; before, on the router's own extraction. T12 and A23 choose the
 port budgets' reference registers again after the global route, with the
 SRAMs' clock pins left out; release 1.2 rebuilt them from a fresh clone and
 signed them off (runs/release_1.2.rst).
+
+T13 to T15 and A24 to A28 carry the spare cells of release 1.3
+(runs/spares_1.3.rst), with the area of the level's standard cells spares
+included; release 1.3 rebuilt T15 and A28 (runs/release_1.3.rst).
