@@ -17,14 +17,16 @@ ring clock ``ring_clk`` at 100 MHz, which is asynchronous to it, and has two
 modes, functional and scan shift. Signals are routed on M1 to M7, and M8 and
 M9 carry the power mesh and the supply pins.
 
-Every figure here belongs to tile run T12 with top run A23, the layout of
-release 1.2 (runs/release_1.2.rst) that passed sign-off at both levels, and
-each table names the check that gave it. Release 1.2 has the function of
+Every figure here belongs to tile run T15 with top run A28, the layout of
+release 1.3 (runs/release_1.3.rst) that passed sign-off at both levels, and
+each table names the check that gave it. Release 1.3 has the function, the
+outline, the pins, the floorplan and the constraints of release 1.2, and
+holds spare cells in the base layers of both levels (section 9); its
+abstracts are byte for byte those of 1.2. Release 1.2 has the function of
 release 1.1, with STATUS.HELD (the Attention Array Interface, section 4.1),
-and the outline, pins, floorplan and constraints of 1.1; its layout was
-rebuilt with fewer hold buffers (runs/recovery_1.2.rst). Release 1.0 reads
-STATUS bit 2 as zero. The views of releases 1.0 and 1.1 are made at their own
-commits.
+with a layout rebuilt with fewer hold buffers (runs/recovery_1.2.rst).
+Release 1.0 reads STATUS bit 2 as zero. The views of releases 1.0, 1.1 and
+1.2 are made at their own commits.
 
 The ports, transfers and registers are specified in the Attention Array
 Interface.
@@ -64,8 +66,8 @@ Each timing model is extracted from the routed layout with its parasitics, at
 one corner in a session of its own. It leaves out the port driver of the
 constraints, which would be counted into every arc, and their derates, which
 the level above applies to the model's arcs. The area that a timing model
-states is the area of the cells inside it (54,089.9 um2 for the top,
-2,842.4 um2 for the tile), not the macro's footprint: the footprint is the abstract's
+states is the area of the cells inside it (54,654.7 um2 for the top,
+2,872.7 um2 for the tile, spares included), not the macro's footprint: the footprint is the abstract's
 outline, 644.22 x 151.74 um (97,754 um2) for the top.
 The hand-off constraints are written by the timing tool from the final
 database, with every reference resolved: they source no file and name no
@@ -84,8 +86,8 @@ The constraints come in two forms.
   number: inputs launch at its late arrival for setup and its early one for
   hold, and outputs are captured at its early arrival for setup and its late
   one for hold. Without the shared path's credit a port path reads up to the
-  derate of that path worse, never better: 6.3 ps of setup at SS on the
-  tile's outputs. It is the form for a timer that takes a reference
+  derate of that path worse, never better: 8.6 ps of setup at SS on the
+  tile's outputs in the read-back of release 1.3. It is the form for a timer that takes a reference
   pin otherwise: in the read-back of release 1.1 the open timer captured the
   tile's outputs at another arrival of the pin and read their setup at FF
   11.8 ps better than the flow.
@@ -109,41 +111,44 @@ value, where the 5% derates cancel, and skew is the spread of those arrivals.
 ======== ======= ========== =========== ========== ==========
 Clock    Corner  Min (ps)   Mean (ps)   Max (ps)   Skew (ps)
 ======== ======= ========== =========== ========== ==========
-clk      SS      347.5      361.2       380.5      33.0
-clk      TT      263.9      275.7       289.1      25.2
-clk      FF      217.0      227.8       239.0      22.0
-ring_clk SS      63.7       64.5        65.0       1.3
-ring_clk TT      45.7       46.5        47.1       1.4
-ring_clk FF      35.8       36.6        37.2       1.5
+clk      SS      341.6      357.3       379.2      37.6
+clk      TT      259.2      272.9       291.7      32.5
+clk      FF      213.1      225.6       242.8      29.7
+ring_clk SS      63.6       64.4        64.9       1.3
+ring_clk TT      46.2       46.9        47.4       1.2
+ring_clk FF      36.7       37.5        38.1       1.4
 ======== ======= ========== =========== ========== ==========
 
 These figures come from ``make clock-tree`` (part of ``make own-checks``) on
-T12 with A23, and the datasheet Loop Slack and Clock Insertion (section 4)
+T15 with A28, and the datasheet Loop Slack and Clock Insertion (section 4)
 gives them with their limits. The latency at the SRAM clock pins takes the
-pin load of the SRAM's typical-only model.
+pin load of the SRAM's typical-only model. The spare flops count among the
+flip-flops: each hangs on a leaf of the tree (section 9).
 
 The port budgets of section 4 count from the mean clock arrival at the top
 level's own registers. The constraints name as the reference of every port
 delay the register whose arrival lies nearest that mean at the corner of the
-file, and the clock check of sign-off on A23 measured the mean and the spread
+file, and the clock check of sign-off on A28 measured the mean and the spread
 of the port registers around it as the following table gives. That check
 counts the top level's registers alone, with the tiles as timing models.
 
 ======= ================== ==================================== ==========
 Corner  Mean arrival (ps)  Farthest port register from it (ps)  Limit (ps)
 ======= ================== ==================================== ==========
-SS      360.7              14.1                                 58.8
-TT      275.1              12.6                                 58.8
-FF      227.6              11.4                                 58.8
+SS      356.4              17.3                                 58.8
+TT      273.3              13.2                                 58.8
+FF      227.1              10.9                                 58.8
 ======= ================== ==================================== ==========
 
 The flow and the hand-off constraints choose the register at each corner on
-the final extraction, as sign-off does. They name sign-off's register at SS
-and TT, and at FF ``u_out_buf.read_returned`` where sign-off took
-``u_out_buf.half_sum[0][49]``, whose mean arrival lies 0.002 ps away. The
-top's worst hold at FF reads +2.2 ps both with the hand-off constraints and in
-sign-off (runs/release_1.2.rst). In release 1.1 the flow chose one register
-for all corners, and the two read +11.1 and +5.2 ps.
+the final extraction, as sign-off does. Many registers lie within a fraction
+of a picosecond of the mean, and the two chose the same ring_clk register at
+every corner but different clk registers: the hand-off names
+``u_entry.key_capture[492]``, ``[493]`` and ``[505]`` at SS, TT and FF, whose
+arrivals lie within 0.07 ps of the mean above. The top's worst hold at FF
+reads +5.1 ps with the hand-off constraints and +4.6 ps in sign-off, on a
+path to an SRAM data input that no reference enters, and setup at SS +70.8
+and +71.3 ps (runs/release_1.3.rst, section 5).
 
 The core's shared buffer and writeback unit exchange the key, value, query and
 output streams with the block unretimed. Their registers must therefore be
@@ -230,12 +235,12 @@ power check of sign-off.
 =================== ============ ==========================================
 Part                Power (mW)   Source
 =================== ============ ==========================================
-Sixteen tiles       104.9        6.55 mW each, the tile's own run (T12)
+Sixteen tiles       104.0        6.50 mW each, the tile's own run (T15)
 Two SRAMs           12.8         estimate, 2.4 mW each from the typical-only
                                  model plus the 4 mW that the specification
                                  sets
-Top level's cells   24.1         run A23
-Block               141.8        run A23
+Top level's cells   24.6         run A28
+Block               141.4        run A28
 =================== ============ ==========================================
 
 The static drop of each level and its share of the 2% that the specification
@@ -245,9 +250,9 @@ add, since the tile's grid hangs from the top's.
 ======== =========== =========== ========== =====================
 Level    VDD         VSS         Limit      Run
 ======== =========== =========== ========== =====================
-Tile     0.20%       0.19%       0.5%       tile sign-off, T12
-Top      0.96%       0.73%       1.5%       top sign-off, A23
-Sum      1.16%       0.92%       2%
+Tile     0.19%       0.20%       0.5%       tile sign-off, T15
+Top      0.96%       0.73%       1.5%       top sign-off, A28
+Sum      1.15%       0.93%       2%
 ======== =========== =========== ========== =====================
 
 The top's drop run feeds each rail from bumps on M9, as the plan (section 10)
@@ -283,10 +288,11 @@ rst_n must therefore be low from the cycle in which scan_en falls, for at
 least 64 clk cycles and 6 ring_clk cycles, and ring_rst_n for at least 8
 ring_clk cycles, before any transfer. The SRAMs stay disabled while the rst_n pin is low, so the query
 slots loaded before the shift survive it (the review run of the testbench on
-the routed netlist of A15, release 1.0, whose RTL and scan order 1.2 keeps).
+the routed netlist of A15, release 1.0, whose RTL and scan order 1.3 keeps).
 
 The 37 scan chains are listed in the following table, with their lengths from
-the scan shift check of T12 with A23. No chain mixes clocks.
+the scan shift check of T15 with A28. No chain mixes clocks. The unused spare
+flops are on no chain (section 9).
 
 ========== ======================================= ========= ==========================
 Chains     Ports                                   Clock     Flip-flops
@@ -300,8 +306,8 @@ Chains     Ports                                   Clock     Flip-flops
                                                              release 1.0)
 ========== ======================================= ========= ==========================
 
-A pattern through every chain was simulated on the routed netlists of T12 and
-A23 (``make scan-shift``).
+A pattern through every chain was simulated on the routed netlists of T15 and
+A28 (``make scan-shift``).
 
 The register ring passes through the block's slice, which registers every
 message and forwards it one ring_clk cycle later. ring_id is this core's ring
@@ -338,7 +344,7 @@ of the SRAM paths in the views, the SRAM power and the drop near the SRAMs.
 The SRAM has no layout of its own. The merged GDS holds an empty cell of that
 name at each instance, and sign-off took it as a black box in DRC and LVS.
 Integration places the real memory's layout at the instances in the following
-table, from the final DEF of A23 (lower left corner, in um).
+table, from the final DEF of A28 (lower left corner, in um).
 
 ========================== ==================== ============
 Instance                   Place                Orientation
@@ -355,8 +361,11 @@ Both levels hold spare cells in their base layers for metal-only fixes
 netlists and the views like any other cell: their inputs are tied low
 through tie cells of their own, their outputs are open, and each spare flop
 hangs on a leaf of the clock tree, so it draws clock power and counts among
-the registers that a timer reads. Each level's spare list (instance, kind,
-cluster, place and the net of each input) is written to
+the registers that a timer reads. The unused spare flops are on no scan
+chain, and a fix that puts one into use joins it to a chain by metal (Spare
+Cells for Metal-Only Fixes, section 4.3); the chains of section 6 are then
+one flop longer. Each level's spare list (instance, kind, cluster, place and
+the net of each input) is written to
 ``build/LEVEL/reports/spares.csv`` by ``make spares``.
 
 The spares are given in the following table.
@@ -392,9 +401,10 @@ The following was not checked at either level:
 - the real SRAM's timing, power and layout
 - metal density, since no metal fill is inserted
 - antenna rules, which the kit does not have
-- the 187,603 DRC markers of A23 in 14 rules, and the 13,728 of T12 in 11
+- the 189,996 DRC markers of A28 in 14 rules, and the 14,272 of T15 in 12
   rules, that stock blocks of the kit also break, which sign-off does not
   judge
+- a metal-only fix on the spares: none has been routed on this base
 - STATUS.HELD at clock ratios other than that of section 1, and with
   metastable synchronizers: the testbench runs the clocks of section 1, and
   the review's cycle model, which covered other ratios, is not part of the

@@ -35,7 +35,7 @@ T15   tile: design cells back at their global        +70.5        +2.5      SIGN
 A26   top on T15: the same, one flop a clock, pin    +78.3        +1.4      only the hold goal missed, at the
       clusters on the mid channel                                           output SRAM's data inputs
 A27   A26 with the top's final hold margin at 3 ps   +78.3        +2.6      flat hold at FF +1.5 ps, goal +2 ps
-A28   A26 with the top's final hold margin at 5 ps   +71.3        +4.6      the release candidate
+A28   A26 with the top's final hold margin at 5 ps   +71.3        +4.6      release 1.3, SIGNOFF PASS, 30 passed
 ===== ============================================== ============ ========= ====================================
 
 A24's reach miss came from global placement, which left the sequencer's
@@ -115,17 +115,17 @@ following table (1.2 first, then 1.3).
 =========== ================ ================ ================ ================
 Check       Top SS           Top FF           Tile SS          Tile FF
 =========== ================ ================ ================ ================
-setup func  +58.8 / +78.3    +273.6 / +282.5  +74.2 / +70.5    +126.2 / +124.7
-hold func   +14.4 / +19.4    +2.2 / +2.6      +18.7 / +16.9    +2.5 / +2.5
+setup func  +58.8 / +71.3    +273.6 / +279.7  +74.2 / +70.5    +126.2 / +124.7
+hold func   +14.4 / +19.9    +2.2 / +4.6      +18.7 / +16.9    +2.5 / +2.5
 setup shift +969.6 / +951.8  +1,076.0 /       +5,133.0 /       +5,500.7 /
                              +1,067.7         +5,131.6         +5,498.1
-hold shift  +14.4 / +19.4    +2.2 / +2.6      +18.7 / +16.9    +2.5 / +2.5
+hold shift  +14.4 / +19.9    +2.2 / +4.6      +18.7 / +16.9    +2.5 / +2.5
 =========== ================ ================ ================ ================
 
-At TT the top read +199.9 / +211.1 ps of setup and +6.7 / +9.4 ps of hold,
-and the tile +107.2 / +106.0 and +8.3 / +8.4 ps. The top's 1.3 figures at FF
-are A27's slack check; the rest of its row is A26's whole run, whose layout
-differs from A27's only in the hold stage.
+At TT the top read +199.9 / +207.0 ps of setup and +6.7 / +10.4 ps of hold,
+and the tile +107.2 / +106.0 and +8.3 / +8.4 ps. The 1.3 figures are those
+of the release run of T15 and A28 (runs/release_1.3.rst), whose layout is
+that of the runs above.
 
 2.3 Power, clock and routing
 ----------------------------
@@ -136,21 +136,21 @@ The power, clock and routing figures are given in the following table
 ================================ ============ ============ ============ ============
 Figure                           Tile 1.2     Tile 1.3     Top 1.2      Top 1.3
 ================================ ============ ============ ============ ============
-power at TT (block for the top)  6.554 mW     6.498 mW     141.81 mW    141.41 mW
+power at TT (block for the top)  6.554 mW     6.498 mW     141.81 mW    141.42 mW
 clock power                      1.250 mW     1.205 mW     5.118 mW     5.268 mW
 spares' power                    none         0.017 mW     none         0.050 mW
 clock insertion at SS            150.7 ps     147.7 ps     360.7 ps     356.4 ps
 clock skew                       9.5 ps       11.3 ps      26.0 ps      31.6 ps
 worst clock-pin slew at TT       25.3 ps      25.5 ps      26.5 ps      41.4 ps
-wire length                      102,595 um   102,714 um   268,768 um   275,820 um
-vias                             199,233      201,131      385,023      396,273
+wire length                      102,595 um   102,714 um   268,768 um   275,903 um
+vias                             199,233      201,131      385,023      396,538
 global-route overflow            0            0            0            0
 ================================ ============ ============ ============ ============
 
 The spares draw 0.33 mW over the block (0.017 mW in each tile and 0.050 mW
 in the top, from sign-off's power of each instance), almost all of it the
 spare flops' clock pins; the plan predicted 0.43 mW. The block reads
-141.41 mW, 0.40 mW below 1.2, because the tiles and the top's SRAM pins
+141.42 mW, 0.39 mW below 1.2, because the tiles and the top's SRAM pins
 draw less on the new placement. The top's worst clock-pin slew rose from 26.5
 to 41.4 ps (limit 60 ps): six flops of the mid-channel clusters hang at the
 end of about 80 um of clock wire, since no ungated leaf runs on the mid
