@@ -143,7 +143,8 @@ CHECK_SOURCE = $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unknown
                $(shell git status --porcelain -- $(FLAT_SOURCES) 2>/dev/null),+modified)
 
 FLAT_ENV = TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) \
-           TOP_SPEF=$(CHECK_TOP_SPEF) TILE_SPEF=$(CHECK_TILE_SPEF) SOURCE=$(CHECK_SOURCE)
+           TOP_SPEF=$(CHECK_TOP_SPEF) TILE_SPEF=$(CHECK_TILE_SPEF) SOURCE=$(CHECK_SOURCE) \
+           SETUP_GOAL=$(FLAT_SETUP_GOAL)
 
 flat-timing: flat-timing-ss flat-timing-ff
 clock-tree: clock-tree-ss clock-tree-tt clock-tree-ff
