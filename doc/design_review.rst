@@ -560,3 +560,65 @@ fix column says what has been done.
        for each clock of its grid cell.
      - The plan's case table and the floorplan check's flop count per
        clock.
+
+7 Review of ECO 2
+=================
+
+The plan of ECO 2 (ECO 2: STATUS.STALL, sections 1 to 7) was reviewed before
+the ECO's first run by a reviewer with no part in it, on a trial run of the
+stage on the 1.3 top. The reviewer worked each edge case of the Attention
+Array Interface, section 4.2, cycle by cycle through the planned gates and
+the existing nets that they join, after simulating each of those nets' cones
+on the 1.3 netlist to confirm its function; the spare flop under scan shift
+and in the four-state runs; the change against equivalence; the new paths at
+SS and FF in both modes; and the trial's wiring against the 1.3 DEF, layer by
+layer. The flag's logic, the scan insertion, the four-state runs and the
+routing were found sound. The fix column says what has been done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO's sign-off configuration froze M1 and left M4 and V3 free,
+       against section 5 of the plan. A frozen check of the trial with M1
+       in the list failed on 26 nets (new V1 vias land on M1), and a change
+       on M4 or V3 would have passed unseen. Its ceiling of 40 rerouted nets
+       also lay above the plan's 28.
+     - high
+     - The ``[frozen]`` layers are M4 to M9 and V3 to V8, and
+       ``nets_rerouted`` is at most 28.
+     - The frozen check and the goals of the ECO's sign-off
+       (runs/eco_2.rst).
+   * - E2
+     - The patch held only the RTL change. The unchanged bench on the
+       patched RTL failed (run ring: STATUS expected 00000003, read
+       0000000b), and the runs of STALL that the plan's configuration named
+       did not exist.
+     - high
+     - The patch adds the model's STALL term and the bench's checks of it
+       in every STATUS read, with the cases of the interface's section 4.2.
+     - The patched bench in both simulators and on the ECO top's netlist,
+       and the mutants of the new logic (runs/eco_2.rst).
+   * - E3
+     - Section 4 said that every path into the flag but the valid inputs'
+       starts at a register, but the clear carries the seq_start port. It
+       is the worst hold path into the flag (+23.1 ps at FF on the trial),
+       and would hold by about +3 ps without the two buffers at the flag's
+       data input.
+     - low
+     - Section 4 names the path and what covers it.
+     - The flag's data-input row of the ECO's path report at FF.
+   * - E4
+     - The integration notes gave chain 34 as 2,648 flops, non-inverting;
+       in 1.4 it has 2,649 and inverts, as the scan shift check of the
+       trial reads.
+     - low
+     - The scan table of the integration notes gives 1.4's lengths and the
+       polarity of each chain.
+     - make eco-own-checks (scan shift on the ECO top).

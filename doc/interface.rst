@@ -169,8 +169,9 @@ Address      Name     Access   Reset   Function
 ============ ======== ======== ======= ====================================================
 0            CONTROL  RW       0       bit 0 HOLD: seq_ready is held low while set
 1            STATUS   RO       0       bit 0 BUSY, bit 1 OUT_PENDING, bit 2 HELD (from
-                                       release 1.1, section 4.1), bits 7:4 NaN flags of the
-                                       last group's rows
+                                       release 1.1, section 4.1), bit 3 STALL (from release
+                                       1.4, section 4.2), bits 7:4 NaN flags of the last
+                                       group's rows
 2            GROUPS   RO       0       groups done since rst_n, wraps at 2^32
 3            CYCLES   RO       0       cycles from the last group's start to its done
 4            SCRATCH  RW       0       no effect on the array
@@ -181,7 +182,8 @@ snapshot through a four-phase handshake, renewed about every eight ring_clk
 cycles, so a read returns a value at most about 160 ns old. The three
 registers of one snapshot are copied together, so reads of them in any order
 return values of one snapshot or of later ones, and a read never returns an
-older snapshot than an earlier read did. CONTROL crosses
+older snapshot than an earlier read did. At the end of a group OUT_PENDING
+rises one cycle before BUSY falls, so one snapshot may show both bits set. CONTROL crosses
 the other way in the same manner and takes effect in the clk domain within
 about 160 ns of its write.
 
@@ -268,6 +270,75 @@ both                        As ring_rst_n alone: HELD reads 0 and the clk domain
 A ring message in the first ring_clk cycle after ring_rst_n rises is dropped
 (section 5), and a ``seq_start`` in the first clk cycle after rst_n rises is
 not accepted (section 3).
+
+4.2 STATUS.STALL
+----------------
+
+STALL is STATUS bit 3, read-only, from release 1.4. Releases up to 1.3 read
+bit 3 as zero. STALL tells a group that had to wait for its key or value
+stream from one that never did. It is a flag in the clk domain, taken into
+the STATUS snapshot like BUSY, so it crosses to the ring slice with the rest
+of the snapshot and adds no crossing of its own.
+
+Definition. Cycle n is the clk cycle that ends with rising edge n, and a
+signal's value in cycle n is its value sampled at edge n. The flag's value in
+cycle n + 1 is given in the following table, first matching row first.
+
+=========================================================== ==============
+Condition in cycle n                                        Flag in n + 1
+=========================================================== ==============
+rst_n low in cycle n - 2 (the sequencer's reset, which      0
+reaches it two cycles after the pin)
+``seq_start`` and ``seq_ready`` high (an accepted start)    0
+``key_ready`` high and ``key_valid`` low, or                1
+``value_ready`` high and ``value_valid`` low
+otherwise                                                   as in cycle n
+=========================================================== ==============
+
+The ready outputs are high only while a group streams, so the flag sets only
+in cycles of a group. While a group runs, the flag says whether the group has
+waited so far. After the group's ``seq_done`` it keeps the group's result
+until the next accepted start, which clears it for the next group. The flag
+is 0 after rst_n.
+
+A snapshot loaded at edge n takes the flag's value in cycle n, as it takes
+BUSY. A read of STATUS returns STALL and BUSY of one snapshot, with the age
+of section 4: at most about 160 ns old with the clocks of section 1. No
+snapshot loads while the sequencer is in reset, so during rst_n a read
+returns the last snapshot before it (section 4.1), and the first copy after
+ring_rst_n may be older than 160 ns.
+
+Edge cases. The cases at the edges of the definition read as follows.
+
+=================================== ============================================================
+Case                                STALL
+=================================== ============================================================
+start in the cycle after            The flag keeps the finished group's value in the cycles of
+``seq_done``                        ``seq_done`` and of the start, and is 0 from the cycle after
+                                    the start. ``seq_ready`` is already high in the cycle of
+                                    ``seq_done``, so a start may also be accepted there.
+stall in the last key's cycle       ``key_ready`` high for the last key with ``key_valid`` low sets
+                                    the flag. Once the last key is taken, ``key_ready`` is low
+                                    and no key-side stall can follow; the value side can still
+                                    set the flag until its last row is taken.
+stall in the cycle of the accepted  Cannot occur: ``key_ready`` and ``value_ready`` are low in
+start                               every cycle in which ``seq_ready`` is high. Should both
+                                    terms meet, the clear wins.
+rst_n low in mid-group, from        A stall in cycle r still sets the flag, since the ready
+cycle r                             outputs may be high in cycle r and are low from cycle r + 1.
+                                    The flag is 0 from cycle r + 3, and stays 0 until a stall of a
+                                    group started after the reset. A snapshot loaded at edge r or
+                                    r + 1 may carry the abandoned group's 1, as section 4.1 gives
+                                    for the snapshot during rst_n, and the first snapshot loaded
+                                    after the reset reads 0.
+ring_rst_n alone                    The STATUS copy clears, so STALL reads 0 from the first
+                                    message answered after the reset until the next snapshot is
+                                    copied. The flag in the clk domain is unchanged, and the next
+                                    copy shows it.
+snapshot loaded in the cycle in     The snapshot takes the flag before the set, so it reads the
+which the flag sets                 old value, and the next snapshot reads 1 unless rst_n clears
+                                    the flag first.
+=================================== ============================================================
 
 5 Resets
 ========
