@@ -195,13 +195,22 @@ $(TILE_VIEWS): $(BUILD)/attn_tile/reports/9_finish.rpt $(call sum,attn_tile,flow
 	  (tail -20 $(BUILD)/attn_tile/logs/views_$(VIEW).log; exit 1)
 
 # =============================================================================
+# ECO 2
+# =============================================================================
+
+include eco/eco.mk
+
+# =============================================================================
 # Hand-off views of the top
 # =============================================================================
 
-# The hand-off carries the top of this commit. Releases 1.0, 1.1 and 1.2 are
-# rebuilt from their own commits (README).
-RELEASE ?= 1.3
-TOP_RESULTS        = $(BUILD)/attn_array
+# The release that the hand-off carries: 1.4 is the ECO top on the tile of
+# 1.3, and RELEASE=1.3 gives the views of the 1.3 top. Releases 1.0 to 1.2
+# are rebuilt from their own commits (README).
+RELEASE ?= 1.4
+TOP_RESULTS_1.3    = $(BUILD)/attn_array
+TOP_RESULTS_1.4    = $(ECO_RESULTS)
+TOP_RESULTS        = $(or $(TOP_RESULTS_$(RELEASE)),$(error RELEASE is 1.3 or 1.4))
 results_attn_tile  = $(BUILD)/attn_tile
 results_attn_array = $(TOP_RESULTS)
 
@@ -372,9 +381,14 @@ signoff-top: top signoff-tile
 	$(MAKE) tile-run-current
 	signoff run signoff/attn_array.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/attn_array
 
-# Every level from its sources, then the project's own checks of the top
+# Every level from its sources, the 1.3 top and the ECO top one after the
+# other, then the project's own checks of both tops
 signoff: signoff-tile signoff-top
-	$(MAKE) -k own-checks checks hold-buffers spares final-utilization
+	$(MAKE) eco eco-src
+	$(MAKE) tile-run-current
+	$(ECO_SIGNOFF)
+	$(MAKE) -k own-checks checks hold-buffers spares final-utilization \
+	  eco-own-checks eco-checks eco-hold-buffers eco-spares
 
 # =============================================================================
 # Own checks

@@ -307,7 +307,13 @@ if {$level eq "attn_tile"} {
 }
 set utilization [expr {100.0 * $area / $placement_area}]
 puts [format "utilization %.1f%%" $utilization]
-if {$utilization > $utilization_ceiling} {
+
+# A final DEF holds the tree, port buffers and hold cells, which the ceiling
+# of placement leaves out. A metal-only ECO keeps the cells of its start,
+# whose placed layout is held to the ceiling.
+if {[info exists ::env(STAGE)] && $::env(STAGE) eq "final"} {
+  puts "note: the final utilization is reported, not judged"
+} elseif {$utilization > $utilization_ceiling} {
   fail [format "utilization %.1f%% above the ceiling of %.1f%%" $utilization $utilization_ceiling]
 }
 
@@ -347,14 +353,42 @@ proc source_port {net} {
   return ""
 }
 
-# Spare flops lie on no chain. The spare section below holds them.
+# Unused spare flops lie on no chain. The spare section below holds them. A
+# spare flop that a fix has put into use is a register of the design and
+# must sit on a chain.
 proc is_spare {instance} {
   regexp {^spare_c[0-9]+_} [$instance getName]
 }
 
+# A spare is in use once a fix has moved one of its inputs to a net other
+# than the tie nets of its own cluster (a flop's clock aside) or joined its
+# output to a load. An open input is a fault, not a use.
+proc spare_used {instance} {
+  if {![regexp {^spare_(c[0-9]+)_([a-z0-9]+)_[0-9]+$} [string map {\\ {}} [$instance getName]] -> cluster kind]
+      || $kind eq "tie"} {
+    return 0
+  }
+  foreach iterm [$instance getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    if {[$mterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        return 1
+      }
+    } elseif {!($kind eq "flop" && [$mterm getName] eq "CLK") &&
+              ![regexp "^spare_${cluster}_low_\\d+\$" [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set flops {}
 foreach instance [$block getInsts] {
-  if {[is_spare $instance]} {
+  if {[is_spare $instance] && ![spare_used $instance]} {
     continue
   }
   if {[string match {SDFH*} [[$instance getMaster] getName]]} {
@@ -616,6 +650,8 @@ set spare_table [dict create]
 set cluster_kinds [dict create]
 set flop_clocks [dict create]
 set ties {}
+set used {}
+set used_clusters [dict create]
 set spare_area 0.0
 foreach instance [$block getInsts] {
   if {![is_spare $instance]} {
@@ -654,6 +690,25 @@ foreach instance [$block getInsts] {
   }
   set spare_area [expr {$spare_area + [cell_area $instance]}]
   if {$kind eq "tie"} {
+    continue
+  }
+
+  # A used spare keeps its kind, cell and place. Its connections belong to
+  # the fix, and a used flop is held to its chain above.
+  if {[spare_used $instance]} {
+    lappend used $name
+    dict set used_clusters $cluster 1
+    foreach iterm [$instance getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        fail "[pin_name $iterm] of the used spare is open"
+      }
+    }
+    if {$kind eq "flop"} {
+      set root [clock_root [[$instance findITerm CLK] getNet]]
+      if {[llength $root]} {
+        dict lappend flop_clocks $cluster [lindex $root 0]
+      }
+    }
     continue
   }
 
@@ -723,7 +778,7 @@ foreach tie $ties {
     }
     incr loads
   }
-  if {!$loads} {
+  if {!$loads && ![dict exists $used_clusters $cluster]} {
     fail "$net_name reaches no spare input"
   } elseif {$loads > $spare_tie_fanout} {
     fail "$net_name reaches $loads spare inputs, more than $spare_tie_fanout"
@@ -781,5 +836,9 @@ dict for {clock count} $clock_clusters {
 }
 puts [format "%-45s %8d %10.2f" "spares and ties" \
   [tcl::mathop::+ 0 {*}[lmap entry [dict values $spare_table] {dict get $entry count}]] $spare_area]
+puts [format "%-45s %8d" "spares in use" [llength $used]]
+foreach name [lsort -dictionary $used] {
+  puts "  used $name"
+}
 
 finish floorplan

@@ -201,11 +201,13 @@ puts [format "figure corner=%s check=hold wns_ps=%.1f tns_ps=%.1f failing=%d" $c
 judge "setup" $setup_worst
 judge "hold" $hold_worst
 
-# Goals of release 1.3 on the routed levels (Spare Cells for Metal-Only
-# Fixes, section 6): setup at SS no more than 5 ps below release 1.2's
-# +56.8 ps, hold at FF at least +2 ps
-if {$routed && $code eq "SS" && $setup_worst < 51.8} {
-  fail [format "setup %.1f ps below the goal of +51.8 ps" $setup_worst]
+# Goals on the routed levels: setup at SS no more than 5 ps below the
+# previous release, +51.8 ps for release 1.3 (Spare Cells for Metal-Only
+# Fixes, section 6) and +62.8 ps for the ECO top of release 1.4 (ECO 2 plan,
+# section 6), given as SETUP_GOAL; hold at FF at least +2 ps
+set setup_goal [expr {[info exists ::env(SETUP_GOAL)] && $::env(SETUP_GOAL) ne "" ? $::env(SETUP_GOAL) : 51.8}]
+if {$routed && $code eq "SS" && $setup_worst < $setup_goal} {
+  fail [format "setup %.1f ps below the goal of +%.1f ps" $setup_worst $setup_goal]
 }
 if {$routed && $code eq "FF" && $hold_worst < 2.0} {
   fail [format "hold %.1f ps below the goal of +2.0 ps" $hold_worst]

@@ -4,6 +4,18 @@
 
 source scripts/read_layout.tcl
 
+# The reach goals hold for the spares as inserted. Once a fix has used some,
+# the reach of those left is reported but not judged (REACH_JUDGED=0), with
+# each miss printed as such.
+set reach_judged [expr {![info exists ::env(REACH_JUDGED)] || $::env(REACH_JUDGED)}]
+proc reach_miss {message} {
+  if {$::reach_judged} {
+    fail $message
+  } else {
+    puts "beyond the goal, not judged after a fix: $message"
+  }
+}
+
 proc plain_name {instance} {
   string map {\\ {}} [$instance getName]
 }
@@ -11,6 +23,31 @@ proc plain_name {instance} {
 proc centre {instance} {
   set box [$instance getBBox]
   list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A spare is in use once a fix has moved one of its inputs to a net other
+# than the tie nets of its own cluster (a flop's clock aside) or joined its
+# output to a load. An open input is a fault, not a use.
+proc spare_used {instance cluster kind} {
+  if {$kind eq "tie"} {
+    return 0
+  }
+  foreach iterm [$instance getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    if {[$mterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        return 1
+      }
+    } elseif {!($kind eq "flop" && [$mterm getName] eq "CLK") &&
+              ![regexp "^spare_${cluster}_low_\\d+\$" [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # =============================================================================
@@ -25,9 +62,23 @@ foreach {kind cell count} $spare_kinds {
 set registers {}
 set spares {}
 set spare_area 0.0
+set used_area 0.0
+set used 0
 set own_area 0.0
 foreach instance [$block getInsts] {
   set name [plain_name $instance]
+
+  # A used spare serves the fix, so it counts toward neither the reach nor
+  # the spare area, and a used flop is a register like any other.
+  if {[regexp {^spare_(c[0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> cluster kind] &&
+      [spare_used $instance $cluster $kind]} {
+    set used_area [expr {$used_area + [cell_area $instance]}]
+    incr used
+    if {[regexp {^(SDF|DFF)} [[$instance getMaster] getName]]} {
+      lappend registers [list $name {*}[centre $instance]]
+    }
+    continue
+  }
   if {[regexp {^spare_(c[0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> cluster kind]} {
     set spare_area [expr {$spare_area + [cell_area $instance]}]
     if {[dict exists $positions $kind]} {
@@ -91,7 +142,7 @@ dict for {kind points} $positions {
   puts [format "%-9s %6d %s %7d %8.2f  %s" $kind [llength $points] [join [lmap count [lrange $counts 0 end-1] {format %6d $count}]] \
     [lindex $counts end] $worst $worst_register]
   if {$worst > $spare_reach_goal} {
-    fail [format "%s %.2f um from the nearest %s, beyond %.1f um" $worst_register $worst $kind $spare_reach_goal]
+    reach_miss [format "%s %.2f um from the nearest %s, beyond %.1f um" $worst_register $worst $kind $spare_reach_goal]
   }
 }
 puts [format "%-24s %10d" registers [llength $registers]]
@@ -165,7 +216,7 @@ if {[info exists tile_master]} {
     }
     puts [format "%-18s %6s %5d %9.2f  %-16s %s" $tile [$instance getOrient] $pins $worst $worst_pin $worst_cluster]
     if {$worst > $spare_pin_reach_goal} {
-      fail [format "%s pin %s %.2f um from the nearest spare, beyond %.1f um" $tile $worst_pin $worst \
+      reach_miss [format "%s pin %s %.2f um from the nearest spare, beyond %.1f um" $tile $worst_pin $worst \
         $spare_pin_reach_goal]
     }
   }
@@ -181,6 +232,8 @@ if {[info exists tile_master]} {
 # and their ties.
 lassign $spare_area_goal area_low area_high
 set share [expr {$own_area > 0 ? 100.0 * $spare_area / $own_area : 0.0}]
+puts [format "%-24s %10d" used_spares $used]
+puts [format "%-24s %10.2f um2" used_spare_area $used_area]
 puts [format "%-24s %10.2f um2" spare_area $spare_area]
 puts [format "%-24s %10.2f um2" own_area $own_area]
 puts [format "%-24s %10.2f %%" spare_share $share]

@@ -17,7 +17,7 @@ module xcheck_tb;
   localparam int RING_RESET   = 8;
   localparam int KEYS         = 2;
   localparam int TIMEOUT      = 4000;
-  localparam int CHECKS       = 10;
+  localparam int CHECKS       = 11;
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
@@ -123,8 +123,11 @@ module xcheck_tb;
   // Each output is sampled at the falling edge of its clock from the cycle
   // in which it must be known: the flip-flop outputs that the specification
   // holds low in reset from the second reset cycle, the rest once reset ends.
+  // The answer to the STATUS read must carry every bit known, the flags of
+  // the clk domain (BUSY, OUT_PENDING, HELD, STALL) included.
   string names [CHECKS] = '{"key_ready", "value_ready", "query_ready", "seq_ready", "seq_done", "out_valid",
-                            "out_last", "ring_out_valid", "ring_out_write", "ring_out_resp"};
+                            "out_last", "ring_out_valid", "ring_out_write", "ring_out_resp",
+                            "STATUS read data"};
   int    first_unknown [CHECKS];
   int    unknown_count [CHECKS];
   int    checked_count [CHECKS];
@@ -196,6 +199,10 @@ module xcheck_tb;
     if (ring_awake) begin
       sample(8, $isunknown(ring_out_write), ring_cycle);
       sample(9, $isunknown(ring_out_resp), ring_cycle);
+      if (ring_out_valid === 1'b1 && ring_out_write === 1'b0 && ring_out_resp === 1'b1 &&
+          ring_out_id === ring_id && ring_out_addr === 4'd1) begin
+        sample(10, $isunknown(ring_out_data), ring_cycle);
+      end
     end
   end
 
