@@ -290,24 +290,29 @@ ring_clk cycles, before any transfer. The SRAMs stay disabled while the rst_n pi
 slots loaded before the shift survive it (the review run of the testbench on
 the routed netlist of A15, release 1.0, whose RTL and scan order 1.3 keeps).
 
-The 37 scan chains are listed in the following table, with their lengths from
-the scan shift check of T15 with A28. No chain mixes clocks. The unused spare
-flops are on no chain (section 9).
+The 37 scan chains are listed in the following table, with their lengths and
+polarity from the scan shift check of T15 with the ECO top E2 of release 1.4.
+Each scan flop's only output is QN, so a chain with an odd count of flops
+inverts. No chain mixes clocks. The unused spare flops are on no chain
+(section 9); ECO 2 put one on chain 34.
 
-========== ======================================= ========= ==========================
-Chains     Ports                                   Clock     Flip-flops
-========== ======================================= ========= ==========================
-0 to 31    scan_in[31:0], scan_out[31:0]           clk       1,228 on even chains and
-                                                             1,229 on odd ones, tile t on
-                                                             chains 2t and 2t + 1
-32 to 34   scan_in[34:32], scan_out[34:32]         clk       2,648 each
-35         scan_in[35], scan_out[35]               clk       2,649
-36         scan_in[36], scan_out[36]               ring_clk  186, the ring slice (183 in
-                                                             release 1.0)
-========== ======================================= ========= ==========================
+========== =============================== ========= ============================ ============
+Chains     Ports                           Clock     Flip-flops                   Inverting
+========== =============================== ========= ============================ ============
+0 to 31    scan_in[31:0], scan_out[31:0]   clk       1,228 on even chains and     odd chains
+                                                     1,229 on odd ones, tile t on
+                                                     chains 2t and 2t + 1
+32, 33     scan_in[33:32], scan_out[33:32] clk       2,648 each                   no
+34         scan_in[34], scan_out[34]       clk       2,649 (2,648 up to 1.3)      yes (no up
+                                                                                  to 1.3)
+35         scan_in[35], scan_out[35]       clk       2,649                        yes
+36         scan_in[36], scan_out[36]       ring_clk  186, the ring slice (183 in  no
+                                                     release 1.0)
+========== =============================== ========= ============================ ============
 
 A pattern through every chain was simulated on the routed netlists of T15 and
-A28 (``make scan-shift``).
+E2 (``make eco-own-checks``), and of T15 and A28 for release 1.3 (``make
+scan-shift``).
 
 The register ring passes through the block's slice, which registers every
 message and forwards it one ring_clk cycle later. ring_id is this core's ring

@@ -2,7 +2,7 @@
 # eco.mk : ECO 2, STATUS.STALL on the routed top of release 1.3
 # =============================================================================
 
-.PHONY: eco-src eco-synth eco eco-report eco-image eco-layers eco-paths signoff-eco
+.PHONY: eco-src eco-synth eco eco-report eco-image eco-doc-images eco-layers eco-paths signoff-eco
 .PHONY: eco-own-checks eco-checks eco-hold-buffers eco-spares eco-loop-clock-report
 
 # =============================================================================
@@ -142,6 +142,12 @@ $(ECO_ZOOMS): $(ECO_FINAL)/attn_array.def eco/image.tcl
 	  (tail -20 $(@D)/$(notdir $@).log; exit 1)
 
 eco-image: $(ECO_IMAGE) $(ECO_ZOOMS)
+
+# The pictures of the record, written by eco-image
+eco-doc-images: eco-image
+	cp $(ECO_IMAGE) doc/img/attn_array_eco2.png
+	cp $(ECO_RESULTS)/images/eco_north.png doc/img/attn_array_eco2_north.png
+	cp $(ECO_RESULTS)/images/eco_south.png doc/img/attn_array_eco2_south.png
 
 # Slack of the paths that the ECO adds or loads, on the 1.3 top and the ECO
 # top, at SS for setup and FF for hold in both modes

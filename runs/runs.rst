@@ -65,6 +65,7 @@ T15    attn_tile  GDS              +51.3     0        +2.7     0         0     2
 A26    attn_array GDS              +77.7     0        +2.2     0         0     7,311.2      spares_1.3.rst
 A27    attn_array GDS              +77.7     0        +3.2     0         0     7,312.1      spares_1.3.rst
 A28    attn_array GDS              +70.8     0        +5.1     0         0     7,315.4      release_1.3.rst
+E2     attn_array ECO to GDS       +70.8     0        +5.1     n/a       0     7,315.4      eco_2.rst
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 
 The hold figures are the unpadded port paths of an ideal clock and are not
@@ -125,4 +126,8 @@ signed them off (runs/release_1.2.rst).
 
 T13 to T15 and A24 to A28 carry the spare cells of release 1.3
 (runs/spares_1.3.rst), with the area of the level's standard cells spares
-included; release 1.3 rebuilt T15 and A28 (runs/release_1.3.rst).
+included; release 1.3 rebuilt T15 and A28 (runs/release_1.3.rst). E2 is ECO 2
+on the final database of A28, which adds STATUS.STALL in the metal layers
+alone; its slacks are those of the ECO's final report on the extracted
+layout, its DRC count the router's check and the kit's deck, and its area
+that of A28, since no cell changes (runs/eco_2.rst).

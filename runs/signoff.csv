@@ -14,6 +14,21 @@ attn_array,setup_slack_ns,0.071308
 attn_array,synth_cells,33729
 attn_array,timed_endpoints,51522
 attn_array,wire_length_um,275903
+attn_array_eco,bench_group_cycles,1247
+attn_array_eco,bench_last_beat_cycles,1471
+attn_array_eco,cell_area_um2,7315.4
+attn_array_eco,core_area_um2,96039.3
+attn_array_eco,die_area_um2,97753.9
+attn_array_eco,excepted_endpoints,404
+attn_array_eco,exceptions,10
+attn_array_eco,hold_slack_ns,0.004636
+attn_array_eco,max_delays_ns,1.176
+attn_array_eco,period_ns,1.176
+attn_array_eco,power_mw,141.411
+attn_array_eco,setup_slack_ns,0.071308
+attn_array_eco,synth_cells,33662
+attn_array_eco,timed_endpoints,51526
+attn_array_eco,wire_length_um,276193
 attn_tile,bench_group_cycles,1247
 attn_tile,bench_last_beat_cycles,1471
 attn_tile,cell_area_um2,2872.71
