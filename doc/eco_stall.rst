@@ -267,8 +267,11 @@ which make runs after the 1.3 build:
 #. splice the new routes into the edited DEF: a new net takes its route, and
    a joined net keeps its 1.3 wire and takes only the elements that the route
    added;
-#. read the result, check the wiring for opens and the routing rules, and
-   write the database, the DEF and the netlist.
+#. apply the same pin moves to the 1.3 database and write each changed
+   net's spliced wire into it, so that every other object keeps its 1.3
+   order and the abstract stays that of 1.3; check the wiring for opens and
+   the routing rules, check that the written wire of each changed net is the
+   spliced one, and write the database, the DEF and the netlist.
 
 make then extracts the parasitics, writes the GDS with the tile's 1.3 GDS
 streamed in unchanged, and writes the views of 1.4.

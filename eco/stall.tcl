@@ -5,7 +5,8 @@
 # The stage runs in three sessions of the layout tool, which this script
 # starts itself (ECO_PHASE): the edits on the 1.3 top, the route of the
 # changed nets in a scratch copy where every other wire is held, and the
-# final database from the 1.3 wiring with the new routes spliced in.
+# final database: the 1.3 database with the same edits and the spliced wires
+# of the changed nets.
 
 set script   [file normalize [info script]]
 set phase    [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "main"}]
@@ -358,15 +359,11 @@ proc routing_text {elements} {
 # Phase 1: pin assignments on the 1.3 top
 # =============================================================================
 
-# A net that loses a pin keeps its 1.3 wire less the dead ends that led to
-# that pin. A net that gains a pin keeps its wire too, and the route phase
-# extends it.
-proc edit_phase {} {
-  global work eco_pins
-  read_views
-  read_def $::env(START_DEF)
-  set block [ord::get_db_block]
-
+# Moves each pin of the edit list onto its net, creating the nets that do not
+# exist, and returns the new nets, the pins that left each net, the pins that
+# joined each net and the cells touched
+proc apply_pins {block} {
+  global eco_pins
   set new_nets {}
   set lost {}
   set gained {}
@@ -378,7 +375,18 @@ proc edit_phase {} {
     if {$iterm eq "NULL"} {
       error "no pin $pin on $name"
     }
+
+    # The spares and their tie nets are dont_touch in the 1.3 database; the
+    # mark is lifted for the move and set again after it.
+    set held {}
     set old [$iterm getNet]
+    set net [$block findNet $net_name]
+    foreach object [list $inst $old $net] {
+      if {$object ne "NULL" && [$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend held $object
+      }
+    }
     if {$old ne "NULL"} {
       if {[$old getName] eq $net_name} {
         error "$name/$pin is already on $net_name"
@@ -386,13 +394,15 @@ proc edit_phase {} {
       dict lappend lost [$old getName] "$name $pin"
       $iterm disconnect
     }
-    set net [$block findNet $net_name]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block $net_name]
       $net setSigType SIGNAL
       lappend new_nets $net_name
     }
     $iterm connect $net
+    foreach object $held {
+      $object setDoNotTouch 1
+    }
     dict lappend gained $net_name "$name $pin"
     dict lappend joined $net_name $iterm
     if {[lsearch -exact $cells $name] < 0} {
@@ -400,6 +410,19 @@ proc edit_phase {} {
     }
   }
   set new_nets [lsort -unique $new_nets]
+  list $new_nets $lost $gained $joined $cells
+}
+
+# A net that loses a pin keeps its 1.3 wire less the dead ends that led to
+# that pin. A net that gains a pin keeps its wire too, and the route phase
+# extends it.
+proc edit_phase {} {
+  global work
+  read_views
+  read_def $::env(START_DEF)
+  set block [ord::get_db_block]
+
+  lassign [apply_pins $block] new_nets lost gained joined cells
 
   # Nets that lost a pin: the old wire less its dead ends
   lassign [def_nets $::env(START_DEF)] - - - start_nets
@@ -604,10 +627,55 @@ proc splice_routes {} {
 # Phase 3: final database
 # =============================================================================
 
+# The wire of each changed net, written element by element into the net's
+# new wire, as the DEF reader would
+proc encode_routing {net elements} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  if {![llength $elements]} {
+    return
+  }
+  set tech [ord::get_db_tech]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach element $elements {
+    set words [regexp -all -inline {\S+} $element]
+    if {"TAPER" in $words} {
+      error "tapered wire on [$net getName]: $element"
+    }
+    $encoder newPath [$tech findLayer [lindex $words 0]] ROUTED
+    $encoder addPoint [lindex $words 2] [lindex $words 3]
+    if {[lindex $words 5] eq "RECT"} {
+      $encoder addRect {*}[lrange $words 7 10]
+    } elseif {[string match VIA* [lindex $words 5]]} {
+      $encoder addTechVia [$tech findVia [lindex $words 5]]
+    } else {
+      $encoder addPoint [lindex $words 6] [lindex $words 7]
+    }
+  }
+  $encoder end
+}
+
+# The final database is the 1.3 database with the same pin moves and the
+# changed nets' wires from the splice. Read from a DEF, the database would
+# list the supply pins first, and the abstract of the top would then differ
+# from that of 1.3 in the order of its pins.
 proc finish_phase {} {
   global work results threads
   read_views
-  read_def $work/spliced.def
+  read_db [file rootname $::env(START_DEF)].odb
+  set block [ord::get_db_block]
+  apply_pins $block
+  source $work/pruned.tcl
+  lassign [def_nets $work/spliced.def] - - - spliced
+  set changed [lsort -unique [concat [read_lines $work/new_nets.txt] [read_lines $work/branches.txt] \
+    [dict keys $pruned]]]
+  foreach net_name $changed {
+    encode_routing [$block findNet $net_name] [routing_elements [routing_of [dict get $spliced $net_name]]]
+  }
+
   set_thread_count $threads
   set faults [check_wiring -verbose]
   puts "wiring faults: $faults"
@@ -615,6 +683,16 @@ proc finish_phase {} {
   puts "routing violations: $violations"
   write_db $results/final/attn_array.odb
   write_def $results/final/attn_array.def
+
+  # The written wire of every changed net must be the spliced one.
+  lassign [def_nets $results/final/attn_array.def] - - - written
+  foreach net_name $changed {
+    set want [lsort [routing_elements [routing_of [dict get $spliced $net_name]]]]
+    set have [lsort [routing_elements [routing_of [dict get $written $net_name]]]]
+    if {$want ne $have} {
+      error "the final wire of $net_name differs from the spliced one"
+    }
+  }
 
   # As in the finish stage, the netlist leaves out the cells that have no
   # function.
