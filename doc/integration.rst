@@ -17,16 +17,26 @@ ring clock ``ring_clk`` at 100 MHz, which is asynchronous to it, and has two
 modes, functional and scan shift. Signals are routed on M1 to M7, and M8 and
 M9 carry the power mesh and the supply pins.
 
-Every figure here belongs to tile run T15 with top run A28, the layout of
-release 1.3 (runs/release_1.3.rst) that passed sign-off at both levels, and
-each table names the check that gave it. Release 1.3 has the function, the
-outline, the pins, the floorplan and the constraints of release 1.2, and
-holds spare cells in the base layers of both levels (section 9); its
-abstracts are byte for byte those of 1.2. Release 1.2 has the function of
+The block is delivered as release 1.4: tile run T15 with the top E2, which
+is top run A28 of release 1.3 with ECO 2 made in its metal layers alone
+(runs/release_1.4.rst, runs/eco_2.rst). ECO 2 adds STATUS bit 3, STALL,
+which tells a group that waited for its key or value stream from one that
+never did (the Attention Array Interface, section 4.2). It adds no port and
+no crossing, and changes no cell, place, fill, pin or outline: 1.4 replaces
+1.3 with the same abstract, base layers and floorplan, and only the masks
+M1 (via landings), V1, M2, V2 and M3 differ. Both releases passed sign-off at
+both levels. The figures here were measured on T15 with E2, or on T15 with
+A28 where a table names A28; the sign-off of E2 read every clock, power, drop
+and port figure of A28 again unchanged (runs/eco_2.rst, section 5). Release
+1.3 has the function, the outline, the pins, the floorplan and the
+constraints of release 1.2, and holds spare cells in the base layers of both
+levels (section 9); its abstracts are byte for byte those of 1.2, and those
+of 1.4 byte for byte those of 1.3. Release 1.2 has the function of
 release 1.1, with STATUS.HELD (the Attention Array Interface, section 4.1),
 with a layout rebuilt with fewer hold buffers (runs/recovery_1.2.rst).
-Release 1.0 reads STATUS bit 2 as zero. The views of releases 1.0, 1.1 and
-1.2 are made at their own commits.
+Release 1.0 reads STATUS bit 2 as zero, and releases up to 1.3 read bit 3 as
+zero. The views of releases 1.0, 1.1 and 1.2 are made at their own commits,
+and those of 1.3 at this commit with ``make handoff RELEASE=1.3``.
 
 The ports, transfers and registers are specified in the Attention Array
 Interface.
@@ -390,6 +400,13 @@ netlists, parasitics and constraints are delivered again with it. A fix in
 the tile changes all sixteen instances; a fix in one instance is made with
 the top's spares at that instance's pins.
 
+ECO 2 used eleven spares of the top in four clusters (c15, c21 and c27 in the
+north strip, c22 at the ring slice), among them the spare flop of c27, which
+now holds STALL on scan chain 34 (section 6). Their list, marked as used, is
+in ``build/attn_array_eco/reports/spares.csv`` (``make eco-spares``); 46
+spare flops and 1,140 spare cells of the top stay unused. The tile's spares
+are all unused.
+
 10 Not Checked
 ==============
 
@@ -409,7 +426,9 @@ The following was not checked at either level:
 - the 189,996 DRC markers of A28 in 14 rules, and the 14,272 of T15 in 12
   rules, that stock blocks of the kit also break, which sign-off does not
   judge
-- a metal-only fix on the spares: none has been routed on this base
+- the reach of the top's unused spares after ECO 2, which is reported and
+  not judged: five kinds now lie beyond 30 um of some register
+  (runs/eco_2.rst, section 6)
 - STATUS.HELD at clock ratios other than that of section 1, and with
   metastable synchronizers: the testbench runs the clocks of section 1, and
   the review's cycle model, which covered other ratios, is not part of the

@@ -15,7 +15,8 @@ ECO 2 plan describes. The tile is run T15, unchanged. The stage is ``make
 eco`` at four threads: the patched sources (``make eco-src``), their
 synthesis (33,662 cells, against 33,729 for 1.3), and the layout stage
 ``eco/stall.tcl``, whose three sessions took under 10 s of routing and about
-a minute in all. It starts from the final DEF of A28 (SHA-256
+a minute in all; its last session writes the final database from the 1.3
+database (section 8). It starts from the final DEF of A28 (SHA-256
 ``d2c7b2cb80555721``) and writes a final DEF with the SHA-256
 ``a9e62b8b27f5b2e4``, the same from the trial run, from ``make eco`` and from
 each later run at four threads. The figures of sections 2 to 6 come from the
@@ -294,6 +295,15 @@ up to M7 and cost the port path 27 ps. The five buffers of the plan mend
 both. The sign-off bench allows twelve runs, so the two new tests run
 inside existing runs rather than as runs of their own. The frozen layers of
 the first configuration were wrong (design review, finding E1).
+
+The first release run of 1.4 passed every check, but the abstract of the
+ECO top differed from that of 1.3: the stage had read its final database
+back from the spliced DEF, which lists the supply pins first, and the
+abstract writes the pins in the database's order, so VDD and VSS stood
+first instead of last. The stage now applies the pin moves to the 1.3
+database itself and writes the changed nets' wires into it, and checks that
+each changed net's written wire is the spliced one. The final DEF stayed
+byte for byte the same, and the abstract is now that of 1.3.
 
 The bench of release 1.3 fails one run in the four-state simulator
 (``+test=held +seed=9``: STATUS read 00000003 sooner than the snapshot
