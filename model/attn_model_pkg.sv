@@ -183,6 +183,23 @@ package attn_model_pkg;
   endfunction
 
   // ==========================================================================
+  // STATUS.STALL
+  // ==========================================================================
+
+  // Flag in cycle n + 1 from the flag and the port signals of cycle n. reset
+  // is rst_n low in cycle n - 2, when the sequencer's reset reaches it.
+  function automatic bit stall_next(bit stall, bit reset, bit start_accepted, bit key_ready, bit key_valid,
+                                    bit value_ready, bit value_valid);
+    if (reset)
+      return 1'b0;
+    if (start_accepted)
+      return 1'b0;
+    if ((key_ready && !key_valid) || (value_ready && !value_valid))
+      return 1'b1;
+    return stall;
+  endfunction
+
+  // ==========================================================================
   // Group state
   // ==========================================================================
 

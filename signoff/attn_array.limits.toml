@@ -4,13 +4,13 @@ kit = "asap7"
 cells = 34000                      # twice the spine's planned 17,000 of its own
 
 [timing]
-max_delay_ns = 1.176               # crossings between clk and ring_clk: one core period
+max_delay_ns = 1.0                 # crossings between clk and ring_clk: one core period
 
 # Clocks
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.176                  # 850 MHz
+period_ns = 1.0                    # 1 GHz speed grade (850 MHz in releases 1.0 to 1.4)
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
@@ -24,6 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+# Port budgets stay in ns at 1 GHz: the neighbours' delays do not scale with the clock
 
 # Streams
 [[timing.port]]
@@ -91,6 +93,10 @@ macro_mw.fakeram_256x64 = 4.0
 [[goal]]
 figure = "bench_group_cycles"      # FIGURE group_cycles of the workload run, 1,024 keys
 max = 1300
+
+[[goal]]
+figure = "power_mw"                # workload at TT: 141.42 mW at 850 MHz scaled to 1 GHz is 166.4 mW, plus 5%
+max = 175
 
 [[goal]]
 figure = "die_area_um2"            # outline at RTL freeze: 644.22 x 151.74 um, the top's own cells starting at 54%

@@ -7,7 +7,7 @@ cells = 52000                      # twice the planned 26,000 of a tile
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.176                  # 850 MHz
+period_ns = 1.0                    # 1 GHz speed grade (850 MHz in releases 1.0 to 1.4)
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.clock]]
