@@ -303,6 +303,7 @@ module attn_array (
   logic        drain_ready;
   logic        group_written;
   logic        busy;
+  logic        stall;
   logic [31:0] groups;
   logic [31:0] cycles;
   logic [3:0]  last_nan;
@@ -358,6 +359,7 @@ module attn_array (
     .drain_ready       (drain_ready),
     .group_written     (group_written),
     .busy              (busy),
+    .stall             (stall),
     .groups            (groups),
     .cycles            (cycles),
     .last_nan          (last_nan)
@@ -442,7 +444,7 @@ module attn_array (
   // in which HOLD arrives finds seq_ready still high, so that cycle and the
   // group after it read 0.
   assign held   = hold & ~busy & ~seq_ready;
-  assign status = {24'd0, last_nan, 1'b0, held, out_pending, busy};
+  assign status = {24'd0, last_nan, stall, held, out_pending, busy};
 
   attn_ring u_ring (
     .ring_clk       (ring_clk),

@@ -69,6 +69,7 @@ module attn_seq (
 
   // Status
   output logic          busy,
+  output logic          stall,
   output logic [31:0]   groups,
   output logic [31:0]   cycles,
   output logic [3:0]    last_nan
@@ -413,6 +414,17 @@ module attn_seq (
   end
 
   logic [31:0] group_cycles;
+
+  // STATUS.STALL, from release 1.4: a stream port was ready and not offered
+  // in some cycle of the group. key_ready and value_ready are low while
+  // seq_ready is high, so the clear never meets a set in one cycle.
+  always_ff @(posedge clk) begin
+    if (rst || start_accept) begin
+      stall <= 1'b0;
+    end else if ((key_ready && !key_valid) || (value_ready && !value_valid)) begin
+      stall <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
