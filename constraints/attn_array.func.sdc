@@ -5,7 +5,7 @@
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
-create_clock -name clk      -period 1176  [get_ports clk]
+create_clock -name clk      -period 1000  [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -100,9 +100,9 @@ set_output_delay {*}$ring -min 0    $ring_out
 # Every crossing is a four-phase handshake. Request and acknowledge pass a
 # two-flop synchronizer, and the data register stays still from request to
 # acknowledge, so each path is bounded to one core period and has no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
 # Same handshake reason as above, in the ring_clk to clk direction.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The held data registers and the synchronizer's first stage make hold meaningless across the clocks.
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
 # Same reason, ring_clk to clk.

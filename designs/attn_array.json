@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "ring_clk",

@@ -9,8 +9,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.0,
+      "target_ns": 1.0
     }
   ],
   "reset": {

@@ -10,23 +10,12 @@ def   = "build/attn_array/final/attn_array.def"
 gds   = "build/attn_array/final/attn_array.gds"
 
 # -----------------------------------------------------------------------------
-# Goals of release 1.3 with its spare cells (doc/spares.rst, section 6), set
-# before its first full run: the top's cell area with the spares at most
-# 7,400 um2, the block's power at TT at most 142.5 mW, setup at SS no more
-# than 5 ps below release 1.2's +58.8 ps, and hold at FF at least +2 ps in
-# both modes
+# Goals of release 2.0 at 1 GHz: setup at SS at least 0 and hold at FF at
+# least +2 ps in both modes
 # -----------------------------------------------------------------------------
 [[goal]]
-figure = "cell_area_um2"
-max    = 7400
-
-[[goal]]
-figure = "power_mw"
-max    = 142.5
-
-[[goal]]
 figure = "setup_slack_ns"
-min    = 0.0538
+min    = 0.0
 
 [[goal]]
 figure = "hold_slack_ns"

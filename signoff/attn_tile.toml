@@ -10,13 +10,12 @@ def   = "build/attn_tile/final/attn_tile.def"
 gds   = "build/attn_tile/final/attn_tile.gds"
 
 # -----------------------------------------------------------------------------
-# Goals of release 1.3 with its spare cells (doc/spares.rst, section 6), set
-# before its first full run: setup at SS no more than 5 ps below release
-# 1.2's +74.2 ps, and hold at FF at least +2 ps in both modes
+# Goals of release 2.0 at 1 GHz: setup at SS at least 0 and hold at FF at
+# least +2 ps in both modes
 # -----------------------------------------------------------------------------
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.0692
+min    = 0.0
 
 [[goal]]
 figure = "hold_slack_ns"
@@ -38,21 +37,21 @@ sdc  = ["constraints/attn_tile.shift.sdc"]
 # -----------------------------------------------------------------------------
 # A hop from tile to tile runs from a pin register, across its own tile
 # (73 um), over the 4 um channel and into the next tile's pin register. With
-# 35 ps of uncertainty it has 1,141 ps, and each side of the boundary gets
-# about half of it.
+# 35 ps of uncertainty it has 965 ps at 1 GHz, and each side of the boundary
+# gets about half of it.
 #
-# Rows, broadcast and reset: the input budget of 600 ps leaves 541 ps from the
-# pin to its register, which stands at the pin. The output budget of 600 ps
-# leaves 541 ps for clock to output and the drive across the tile. At SS a
+# Rows, broadcast and reset: the input budget of 500 ps leaves 465 ps from the
+# pin to its register, which stands at the pin. The output budget of 500 ps
+# leaves 465 ps for clock to output and the drive across the tile. At SS a
 # register launches in about 70 ps and a repeated wire crosses 73 um in well
-# under 200 ps, so the whole hop needs about 300 ps and flat timing keeps the
-# rest as slack.
+# under 200 ps, so each side needs under 300 ps, and both sides with the
+# channel stay within the 965 ps of the hop.
 #
 # Scores: score_out is launched from a register at the inner pin and crosses
 # only the channel into the neighbour's score_in. An input budget of 200 ps
-# covers that clock to output and the channel, and leaves 941 ps for the row
+# covers that clock to output and the channel, and leaves 765 ps for the row
 # adder behind score_in. Seen from score_out, the neighbour needs the channel
-# and that adder, so the output budget is 950 ps, which leaves 191 ps for the
+# and that adder, so the output budget is 850 ps, which leaves 115 ps for the
 # launching register and its pin buffer.
 #
 # Scan shift runs at 10 ns with 4.0 ns on every port.
@@ -60,19 +59,19 @@ sdc  = ["constraints/attn_tile.shift.sdc"]
 name      = "*"
 modes     = ["func"]
 input_ns  = [0.0, 0.200]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.500]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name     = ["key_in*", "value_in*", "bcast_in*", "rst_n"]
 modes    = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name      = ["key_out*", "value_out*", "bcast_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name     = ["score_in*"]
@@ -82,7 +81,7 @@ input_ns = [0.0, 0.200]
 [[timing.port]]
 name      = ["score_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.950]
+output_ns = [0.0, 0.850]
 
 [[timing.port]]
 name      = "*"
