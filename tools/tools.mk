@@ -25,10 +25,10 @@ LIB_SRAM   = $(ASAP7_LIB)/fakeram_256x64.lib
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 TILE_RTL  ?= rtl/attn_clock_gate.sv rtl/attn_pe.sv rtl/attn_tile.sv
 
-# One-cycle loops and the delay that synthesis holds them to, 60% of 1,176 ps
+# One-cycle loops and the delay that synthesis holds them to, 60% of 1,000 ps
 TILE_LOOPS ?= *accumulator_q*
 TOP_LOOPS  ?= *running_max* *running_sum*
-LOOP_PS    ?= 706
+LOOP_PS    ?= 600
 
 # The top reads the tile's slow view, which is built first, so that a clean
 # build and an incremental one synthesize the same top. TILE_VIEW= on the
