@@ -195,22 +195,13 @@ $(TILE_VIEWS): $(BUILD)/attn_tile/reports/9_finish.rpt $(call sum,attn_tile,flow
 	  (tail -20 $(BUILD)/attn_tile/logs/views_$(VIEW).log; exit 1)
 
 # =============================================================================
-# ECO 2
-# =============================================================================
-
-include eco/eco.mk
-
-# =============================================================================
 # Hand-off views of the top
 # =============================================================================
 
-# The release that the hand-off carries: 1.4 is the ECO top on the tile of
-# 1.3, and RELEASE=1.3 gives the views of the 1.3 top. Releases 1.0 to 1.2
-# are rebuilt from their own commits (README).
-RELEASE ?= 1.4
-TOP_RESULTS_1.3    = $(BUILD)/attn_array
-TOP_RESULTS_1.4    = $(ECO_RESULTS)
-TOP_RESULTS        = $(or $(TOP_RESULTS_$(RELEASE)),$(error RELEASE is 1.3 or 1.4))
+# The hand-off carries release 2.0: the tile and the top built from the
+# sources of this commit. Releases 1.0 to 1.4 are rebuilt from their own
+# commits (README).
+TOP_RESULTS        = $(BUILD)/attn_array
 results_attn_tile  = $(BUILD)/attn_tile
 results_attn_array = $(TOP_RESULTS)
 
@@ -242,7 +233,7 @@ $(TOP_VIEWS): $(TOP_RESULTS)/reports/9_finish.rpt $(call sum,attn_array,flow/scr
 # for a timer without reference pins, with its arrival as a number at each
 # corner (LEVEL.MODE.CORNER.sdc), and the figures of the original constraints
 # beside them.
-HANDOFF_SDC     ?= $(BUILD)/handoff_sdc_$(RELEASE)
+HANDOFF_SDC     ?= $(BUILD)/handoff_sdc_2.0
 HANDOFF_MODES    = func shift
 HANDOFF_CORNERS  = ss tt ff
 
@@ -289,7 +280,7 @@ handoff: $(TOP_RESULTS)/final/attn_array.gds $(TOP_VIEWS) $(TILE_VIEWS) $(call h
 # it reads the numeric form. It passes no rising edge through a clock gate
 # whose test enable is held at 1, so in shift mode it leaves the registers
 # behind the gates untimed: those sessions are shown and not judged.
-HANDOFF_CHECK     ?= $(BUILD)/handoff_check_$(RELEASE)
+HANDOFF_CHECK     ?= $(BUILD)/handoff_check_2.0
 HANDOFF_TOLERANCE  = 1.0
 STA               ?= sta
 
@@ -381,14 +372,9 @@ signoff-top: top signoff-tile
 	$(MAKE) tile-run-current
 	signoff run signoff/attn_array.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/attn_array
 
-# Every level from its sources, the 1.3 top and the ECO top one after the
-# other, then the project's own checks of both tops
+# Every level from its sources, then the project's own checks of the top
 signoff: signoff-tile signoff-top
-	$(MAKE) eco eco-src
-	$(MAKE) tile-run-current
-	$(ECO_SIGNOFF)
-	$(MAKE) -k own-checks checks hold-buffers spares final-utilization \
-	  eco-own-checks eco-checks eco-hold-buffers eco-spares
+	$(MAKE) -k own-checks checks hold-buffers spares final-utilization
 
 # =============================================================================
 # Own checks

@@ -280,4 +280,7 @@ The ECO's sign-off configuration (``signoff/attn_array_eco.toml``) includes
 the locked limits. Its ``[frozen]`` table starts from the routed 1.3 top and
 keeps the base layers, pins and outline, and the layers of section 5. Its
 synthesis file for equivalence is the patched RTL's synthesis, run as the 1.3
-top's. Its goals are those of section 6.
+top's. Its goals are those of section 6. This stage, its make targets
+(``eco/eco.mk``) and this configuration belong to release 1.4's commit,
+``fed066fe191872df8e24ca13933ad85d715a9921``, which rebuilds them; later
+commits carry ECO 2 in the sources.

@@ -21,7 +21,12 @@ database (section 8). It starts from the final DEF of A28 (SHA-256
 ``a9e62b8b27f5b2e4``, the same from the trial run, from ``make eco`` and from
 each later run at four threads. The figures of sections 2 to 6 come from the
 stage's reports (``edits.txt``, ``make eco-layers``, ``make eco-paths``) and
-from the ECO's whole sign-off run with ``--record`` (section 5).
+from the ECO's whole sign-off run with ``--record`` (section 5). The make
+targets of the ECO that this record names (``make eco``, ``eco-src``,
+``eco-layers``, ``eco-paths``, ``eco-doc-images``, ``eco-own-checks`` and the
+others of ``eco/eco.mk``) belong to release 1.4's commit,
+``fed066fe191872df8e24ca13933ad85d715a9921``, which rebuilds them; later
+commits carry ECO 2 in the sources and have no such targets.
 
 2 Spares Used
 =============

@@ -58,12 +58,6 @@ step signoff-function-attn_tile signoff_step "$LOGS/signoff-function-attn_tile" 
 
 step four-state make xcheck-rtl BUILD="$BUILD" THREADS="$THREADS"
 
-# The sources of ECO 2 are the patched copy that make writes
-step eco-sources make eco-src BUILD="$BUILD"
-
-step signoff-function-attn_array_eco signoff_step "$LOGS/signoff-function-attn_array_eco" \
-  signoff/attn_array_eco.toml --only lock,design,bench --out "$BUILD/ci/signoff/attn_array_eco"
-
 # =============================================================================
 # Synthesis and placement
 # =============================================================================

@@ -201,11 +201,10 @@ puts [format "figure corner=%s check=hold wns_ps=%.1f tns_ps=%.1f failing=%d" $c
 judge "setup" $setup_worst
 judge "hold" $hold_worst
 
-# Goals on the routed levels: setup at SS no more than 5 ps below the
-# previous release, +51.8 ps for release 1.3 (Spare Cells for Metal-Only
-# Fixes, section 6) and +62.8 ps for the ECO top of release 1.4 (ECO 2 plan,
-# section 6), given as SETUP_GOAL; hold at FF at least +2 ps
-set setup_goal [expr {[info exists ::env(SETUP_GOAL)] && $::env(SETUP_GOAL) ne "" ? $::env(SETUP_GOAL) : 51.8}]
+# Goals on the routed levels: setup at SS at least the caller's SETUP_GOAL,
+# else the top's goal, and hold at FF at least +2 ps.
+# The top's goal is 0 ps: release 2.0's is setup at least 0 at SS, flat.
+set setup_goal [expr {[info exists ::env(SETUP_GOAL)] && $::env(SETUP_GOAL) ne "" ? $::env(SETUP_GOAL) : 0.0}]
 if {$routed && $code eq "SS" && $setup_worst < $setup_goal} {
   fail [format "setup %.1f ps below the goal of +%.1f ps" $setup_worst $setup_goal]
 }

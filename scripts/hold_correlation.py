@@ -177,12 +177,11 @@ def main():
                     signoff.update(read_side(path, corner))
             compare(level, mode, flow, signoff)
         if args.buffers:
-            build = "attn_array_eco" if level == "attn_array" else level
             signoff = {}
             path = measured / "signoff" / f"{level}.func.FF.tsv"
             if path.exists():
                 signoff = read_side(path, "FF")
-            buffer_report(level, f"build/{build}/final/{level}.v", {"attn_tile", "fakeram_256x64"}, signoff)
+            buffer_report(level, f"build/{level}/final/{level}.v", {"attn_tile", "fakeram_256x64"}, signoff)
 
 
 if __name__ == "__main__":
