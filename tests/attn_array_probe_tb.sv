@@ -120,7 +120,7 @@ module attn_array_probe_tb;
   // 1.5 times the largest snapshot age of 160 ns
   localparam realtime     SETTLE_NS         = 240.0;
 
-  real         period_ns = 1.176;
+  real         period_ns = 1.0;
   int          seed = 1;
   string       test_name = "carry";
   logic [31:0] groups_preset = 32'h0001_FFFE;
@@ -149,11 +149,14 @@ module attn_array_probe_tb;
   int          seq_probes = 0;
   int          ring_probes = 0;
   int          tile_probes = 0;
+  int          stall_probes = 0;
   bit          preset_applied = 1'b0;
   longint      written_checked = 0;
   longint      snapshot_checked = 0;
   longint      first_acc_checked = 0;
   longint      drain_ops_checked = 0;
+  longint      stall_checked = 0;
+  int          stall_resets_set = 0;
 
   // ==========================================================================
   // Errors
@@ -596,6 +599,8 @@ module attn_array_probe_tb;
       fail($sformatf("%0d ring probes bound, expected 1", ring_probes));
     if (tile_probes != 0 && tile_probes != TILES)
       fail($sformatf("%0d tile probes bound, expected %0d", tile_probes, TILES));
+    if (stall_probes != 0 && stall_probes != 1)
+      fail($sformatf("%0d stall probes bound, expected 1", stall_probes));
     // A flattened copy of the array, as the mutants run on, has no sequencer,
     // ring or tile module left to bind to. The port checks still run there.
     if (seq_probes == 0)
@@ -604,6 +609,8 @@ module attn_array_probe_tb;
       $display("NOTE ring probe not bound: no snapshot check in this run");
     if (tile_probes == 0)
       $display("NOTE tile probes not bound: no broadcast op check in this run");
+    if (stall_probes == 0)
+      $display("NOTE stall probe not bound: no check of the STALL flag in this run");
 
     case (test_name)
       "carry":    test_carry();
@@ -621,10 +628,14 @@ module attn_array_probe_tb;
       fail("no broadcast op judged by the tile probes");
     if (test_name == "carry" && seq_probes == 1 && !preset_applied)
       fail("GROUPS preset not applied");
+    if (stall_probes == 1 && stall_checked == 0)
+      fail("STALL flag never judged by the stall probe");
+    if (test_name == "resets" && stall_probes == 1 && stall_resets_set == 0)
+      fail("no core reset met a set STALL flag");
 
-    $display("SUMMARY test %s seed %0d: %0d done pulses, %0d groups sent, preset %0s, %0d group writes, %0d snapshot cycles, %0d first ACC ops, %0d drain ops, %0d errors",
+    $display("SUMMARY test %s seed %0d: %0d done pulses, %0d groups sent, preset %0s, %0d group writes, %0d snapshot cycles, %0d first ACC ops, %0d drain ops, %0d STALL cycles, %0d core resets with STALL set, %0d errors",
              test_name, seed, done_pulses, groups_sent, preset_applied ? "applied" : "not applied",
-             written_checked, snapshot_checked, first_acc_checked, drain_ops_checked, errors);
+             written_checked, snapshot_checked, first_acc_checked, drain_ops_checked, stall_checked, stall_resets_set, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -670,6 +681,79 @@ module attn_array_seq_probe (
         else $error("group_written outside the WRITE state");
       $root.attn_array_probe_tb.written_checked++;
     end
+  end
+
+endmodule
+
+// ============================================================================
+// Stall probe
+// ============================================================================
+
+// Follows the STALL flag's definition from the ports and holds the flag
+// register to it in every cycle. The sequencer's reset reaches the flag two
+// cycles behind the rst_n pin, so in the two cycles after the pin falls the
+// flag must still hold, or set on a stall in the pin's first low cycle. A
+// snapshot may carry either value there, which no port check can tell apart.
+module attn_array_stall_probe (
+  input logic clk,
+  input logic rst_n_pin,
+  input logic seq_start,
+  input logic seq_ready,
+  input logic key_ready,
+  input logic key_valid,
+  input logic value_ready,
+  input logic value_valid,
+  input logic stall
+);
+
+  logic       expected = 1'bx;
+  logic       next;
+  logic       stalled;
+  logic [1:0] rst_n_history = 2'bxx;
+  int         since_fall = -1;
+
+  initial $root.attn_array_probe_tb.stall_probes++;
+
+  always @(posedge clk) begin
+    // Cycles since the pin fell, r being its first low cycle
+    if (rst_n_pin === 1'b0 && rst_n_history[0] === 1'b1)
+      since_fall = 0;
+    else if (since_fall >= 0 && since_fall < 8)
+      since_fall++;
+    else
+      since_fall = -1;
+
+    if (expected !== 1'bx) begin
+      assert (stall === expected)
+        else begin
+          $error("STALL %b, expected %b%s", stall, expected,
+                 (since_fall >= 0 && since_fall <= 3) ? $sformatf(" in cycle r + %0d of a core reset", since_fall) : "");
+          $root.attn_array_probe_tb.errors++;
+        end
+      $root.attn_array_probe_tb.stall_checked++;
+      if (since_fall == 1 && expected === 1'b1)
+        $root.attn_array_probe_tb.stall_resets_set++;
+    end
+
+    // Next value, first matching row first
+    stalled = (key_ready & ~key_valid) | (value_ready & ~value_valid);
+    if (rst_n_history[1] === 1'b0)
+      next = 1'b0;
+    else if (rst_n_history[1] !== 1'b1)
+      next = 1'bx;
+    else if ((seq_start & seq_ready) === 1'b1)
+      next = 1'b0;
+    else if ((seq_start & seq_ready) !== 1'b0)
+      next = 1'bx;
+    else if (stalled === 1'b1)
+      next = 1'b1;
+    else if (stalled !== 1'b0)
+      next = 1'bx;
+    else
+      next = expected;
+
+    rst_n_history = {rst_n_history[0], rst_n_pin};
+    expected      = next;
   end
 
 endmodule
@@ -762,6 +846,18 @@ bind attn_seq attn_array_seq_probe u_probe (
   .rst           (rst),
   .group_written (group_written),
   .in_write      (state == WRITE)
+);
+
+bind attn_seq attn_array_stall_probe u_stall_probe (
+  .clk         (clk),
+  .rst_n_pin   (rst_n_pin),
+  .seq_start   (seq_start),
+  .seq_ready   (seq_ready),
+  .key_ready   (key_ready),
+  .key_valid   (key_valid),
+  .value_ready (value_ready),
+  .value_valid (value_valid),
+  .stall       (stall)
 );
 
 bind attn_ring attn_array_ring_probe u_probe (

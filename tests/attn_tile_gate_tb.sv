@@ -120,7 +120,7 @@ module attn_tile_gate_tb;
   // Clock and watchdog
   // --------------------------------------------------------------------------
 
-  real period_ns = 1.176;
+  real period_ns = 1.0;
   int  seed = 1;
 
   initial begin

@@ -11,7 +11,7 @@
 // slice sends them, because the slice forwards idle messages unchanged.
 module xcheck_tb;
 
-  localparam int CLK_PERIOD   = 1176;
+  localparam int CLK_PERIOD   = 1000;
   localparam int RING_PERIOD  = 10000;
   localparam int RESET_CYCLES = 64;
   localparam int RING_RESET   = 8;
