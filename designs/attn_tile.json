@@ -41,16 +41,16 @@
     "seconds": 25,
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=8",
-      "+test=reset_core +seed=2",
-      "+test=reset_ring +seed=3",
-      "+test=reset_both +seed=4",
-      "+test=corners +seed=5",
-      "+test=long",
-      "+test=review +seed=6",
-      "+test=ring +seed=7"
+      "+test=workload +period_ns=1.0",
+      "+test=random +seed=1 +period_ns=1.0",
+      "+test=random +seed=8 +period_ns=1.0",
+      "+test=reset_core +seed=2 +period_ns=1.0",
+      "+test=reset_ring +seed=3 +period_ns=1.0",
+      "+test=reset_both +seed=4 +period_ns=1.0",
+      "+test=corners +seed=5 +period_ns=1.0",
+      "+test=long +period_ns=1.0",
+      "+test=review +seed=6 +period_ns=1.0",
+      "+test=ring +seed=7 +period_ns=1.0"
     ]
   },
   "spec": [

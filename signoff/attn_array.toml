@@ -73,7 +73,7 @@ reason = "data registers load only while request and acknowledge are both low, a
 # Power
 # -----------------------------------------------------------------------------
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"
 
 # Each rail is fed from bumps 50 um apart, the VSS rows half a pitch above the
 # VDD rows, each bump by points on the M9 straps of its net under a 16 um pad.
@@ -1214,10 +1214,11 @@ sources.VSS = [
 # Probe bench
 # -----------------------------------------------------------------------------
 # Binds probes into the sequencer, the ring slice and the tiles. They preset
-# GROUPS below the bit 17 carry and check the invariants behind the equivalent
+# GROUPS below the bit 17 carry, hold the STALL flag register to its
+# definition in every cycle and check the invariants behind the equivalent
 # mutants. The mutants run on a flattened array with no such modules, so the
 # probes stay unbound there and the bench runs its port checks alone.
 [[extra_bench]]
 top      = "attn_array_probe_tb"
 files    = ["tests/attn_array_probe_tb.sv"]
-plusargs = ["+test=carry +groups_preset=1fffe +seed=11", "+test=resets +seed=12", "+test=snapshot +seed=13"]
+plusargs = ["+test=carry +groups_preset=1fffe +seed=11 +period_ns=1.0", "+test=resets +seed=12 +period_ns=1.0", "+test=snapshot +seed=13 +period_ns=1.0"]

@@ -104,7 +104,7 @@ reason = "flops are swapped for scan flops and stitched by location after the fi
 # Power
 # -----------------------------------------------------------------------------
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"
 
 # -----------------------------------------------------------------------------
 # Benches of the tile alone
@@ -116,4 +116,4 @@ workload = "test=workload"
 [[extra_bench]]
 top      = "attn_tile_gate_tb"
 files    = ["tests/attn_tile_gate_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+plusargs = ["+seed=1 +period_ns=1.0", "+seed=2 +period_ns=1.0", "+seed=3 +period_ns=1.0"]
