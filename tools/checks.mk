@@ -70,11 +70,11 @@ verdict = grep -qx '$(2)' $(1) || (echo "FAIL no '$(2)' in $(1)"; exit 1)
 
 need = @for file in $(1); do test -f $$file || { echo "FAIL missing input $$file"; exit 1; }; done
 
-.PHONY: own-checks scan-shift scan-shift-tile scan-shift-top xcheck xcheck-rtl xcheck-netlist
+.PHONY: own-checks scan-shift scan-shift-tile scan-shift-top xcheck xcheck-rtl xcheck-netlist bench-850
 .PHONY: flat-timing flat-timing-ss flat-timing-ff clock-tree clock-tree-ss clock-tree-tt clock-tree-ff
 .PHONY: loop-clock-report
 
-own-checks: scan-shift xcheck flat-timing clock-tree
+own-checks: scan-shift xcheck flat-timing clock-tree bench-850
 
 # -----------------------------------------------------------------------------
 # Cell models for netlist runs
@@ -131,6 +131,40 @@ xcheck-netlist: $(CELL_MODELS)
 	  > $(CHECKS_DIR)/xcheck_netlist/sim.log 2>&1; status=$$?; \
 	  sed -n '/ output /,$$p' $(CHECKS_DIR)/xcheck_netlist/sim.log; test $$status -eq 0
 	@$(call verdict,$(CHECKS_DIR)/xcheck_netlist/sim.log,XCHECK PASS)
+
+# -----------------------------------------------------------------------------
+# Bench at 850 MHz, four-state
+# -----------------------------------------------------------------------------
+# The runs whose checks follow the ratio of clk to ring_clk, with sign-off's
+# plusargs and clk at 1.176 ns. Sign-off's entries carry the 1.0 ns period
+# first, and the bench takes the first match, so that period is taken out.
+BENCH_PERIOD  ?= 1.176
+BENCH_TIMEOUT ?= 300
+BENCH_RTL     ?= $(CHECK_RTL)
+BENCH_DIR      = $(CHECKS_DIR)/bench_$(BENCH_PERIOD)
+BENCH_MAIN     = model/attn_model_pkg.sv tb/attn_array_tb.sv
+BENCH_PROBE    = tests/attn_array_probe_tb.sv
+
+# First entry of a run list whose test is $(2), without its period
+bench_args = $(shell grep -o '"+test=$(2) [^"]*"' $(1) | head -1 | tr -d '"' | sed 's/ *+period_ns=[^ ]*//g')
+
+# One run: top, bench files, plusargs and log name
+bench_run = { test -n '$(3)' || { echo "FAIL $(4): no plusargs found"; false; }; } && \
+  { timeout $(BENCH_TIMEOUT) poppy sim --timescale 1ns/1ps --threads 1 $(BENCH_RTL) $(SRAM_MODEL) tests/seq_cells.sv $(2) \
+      --top $(1) $(3) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$(4).log 2>&1; status=$$?; \
+    echo "$(4) ($(3) +period_ns=$(BENCH_PERIOD)): exit $$status, $$(grep -xE 'BENCH (PASS|FAIL)' $(BENCH_DIR)/$(4).log || echo 'no verdict')"; \
+    test $$status -eq 0 && grep -qx 'BENCH PASS' $(BENCH_DIR)/$(4).log && ! grep -qx 'BENCH FAIL' $(BENCH_DIR)/$(4).log; }
+
+bench-850:
+	$(call need,$(BENCH_RTL) $(SRAM_MODEL) tests/seq_cells.sv $(BENCH_MAIN) $(BENCH_PROBE))
+	@mkdir -p $(BENCH_DIR)
+	@failed=0; \
+	  $(call bench_run,attn_array_tb,$(BENCH_MAIN),$(call bench_args,designs/attn_array.json,ring),ring) || failed=$$((failed + 1)); \
+	  $(call bench_run,attn_array_tb,$(BENCH_MAIN),$(call bench_args,designs/attn_array.json,held),held) || failed=$$((failed + 1)); \
+	  $(call bench_run,attn_array_tb,$(BENCH_MAIN),$(call bench_args,designs/attn_array.json,held_resets),held_resets) || failed=$$((failed + 1)); \
+	  $(call bench_run,attn_array_probe_tb,$(BENCH_PROBE),$(call bench_args,signoff/attn_array.toml,snapshot),probe_snapshot) || failed=$$((failed + 1)); \
+	  test $$failed -eq 0 || { echo "FAIL $$failed of 4 runs at $(BENCH_PERIOD) ns, logs in $(BENCH_DIR)"; exit 1; }
+	@echo "BENCH-850 PASS: 4 of 4 runs at $(BENCH_PERIOD) ns"
 
 # -----------------------------------------------------------------------------
 # Flat timing and clock tree, one session a corner
