@@ -46,7 +46,7 @@ set_input_delay  {*}$core -max 500 $bcast_in
 set_input_delay  {*}$core -min 0   $bcast_in
 
 set score_out [get_ports score_out*]
-set_output_delay {*}$core -max 850 $score_out
+set_output_delay {*}$core -max 800 $score_out
 set_output_delay {*}$core -min 0   $score_out
 
 # Outer edge: score in, broadcast out

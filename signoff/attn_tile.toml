@@ -51,8 +51,9 @@ sdc  = ["constraints/attn_tile.shift.sdc"]
 # only the channel into the neighbour's score_in. An input budget of 200 ps
 # covers that clock to output and the channel, and leaves 765 ps for the row
 # adder behind score_in. Seen from score_out, the neighbour needs the channel
-# and that adder, so the output budget is 850 ps, which leaves 115 ps for the
-# launching register and its pin buffer.
+# and that adder, so the output budget is 800 ps. That leaves 165 ps for the
+# launching register and its pin buffer, with its clock up to 35 ps behind
+# the mean arrival that the budget counts from.
 #
 # Scan shift runs at 10 ns with 4.0 ns on every port.
 [[timing.port]]
@@ -81,7 +82,7 @@ input_ns = [0.0, 0.200]
 [[timing.port]]
 name      = ["score_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.850]
+output_ns = [0.0, 0.800]
 
 [[timing.port]]
 name      = "*"
