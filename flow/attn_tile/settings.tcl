@@ -152,6 +152,12 @@ set clock_max_skew       30
 set clock_insertion_max  250
 set clock_skew_max       40
 
+# Spare flops join the nearest ungated leaf after the tree is built. One
+# farther than the reach gets a leaf buffer of its own beside it, so that its
+# clock pin sees a leaf's slew.
+set spare_leaf_reach     20.0
+set spare_leaf_buffer    BUFx4_ASAP7_75t_L
+
 # Hold is repaired three times: after the tree on placement wires, after the
 # global route, and on the routed layout as sign-off extracts it (8_hold),
 # each time at the ends that miss the margin alone. The margins come from the

@@ -158,6 +158,12 @@ proc sync_first_stage {instance} {
   return 0
 }
 
+proc pin_distance {instance port} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  lassign [$instance getLocation] x y
+  expr {abs([$box xMin] + [$box xMax] - 2 * $x) / 2 + abs([$box yMin] + [$box yMax] - 2 * $y) / 2}
+}
+
 set report [open $reports/5_scan_stitch.rpt w]
 puts $report [format "%-10s %-14s %-14s %8s  %s" clock scan_in scan_out flops last]
 
@@ -175,6 +181,13 @@ dict for {clock flops} $flops_of_clock {
     set first [expr {$index * $total / $count}]
     set last  [expr {($index + 1) * $total / $count - 1}]
     set members [lrange $ordered $first $last]
+
+    # The last flop drives its scan output in the functional mode too, under
+    # that port's budget, so the chain ends at whichever end of its stretch
+    # lies nearer the port.
+    if {[pin_distance [lindex $members 0] $scan_out] < [pin_distance [lindex $members end] $scan_out]} {
+      set members [lreverse $members]
+    }
 
     # A synchronizer's first stage may go metastable, so it never ends a
     # chain: the nearest earlier flop that is no such stage moves to the end.

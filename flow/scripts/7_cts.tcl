@@ -34,6 +34,8 @@ foreach entry [hang_spare_flops] {
   puts $report [format "%-28s %-40s %8.2f" {*}$entry]
 }
 close $report
+global_connect
+detailed_placement
 
 # The port budgets count from the mean clock arrival at the registers, which
 # the SDC can find only once the tree stands, so it is read again.

@@ -100,7 +100,7 @@ proc unhook_spare_flops {} {
 # clock that no clock gate stops, as one more load beside that leaf's
 # registers. The tree was balanced without it.
 proc hang_spare_flops {} {
-  global clock_source_of
+  global clock_source_of spare_leaf_reach spare_leaf_buffer
   array unset clock_source_of
   set block [ord::get_db_block]
   set leaves [dict create]
@@ -152,9 +152,28 @@ proc hang_spare_flops {} {
     if {$best eq ""} {
       error "no leaf of $clock for spare flop [$flop getName]"
     }
-    [$flop findITerm CLK] connect $best
+    set distance [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
+    set leaf $best
+
+    # A flop farther than the reach from every ungated leaf, as on the top's
+    # mid channel, gets a leaf buffer of its own beside it, so that its clock
+    # pin sees the slew of a leaf and not that of the long wire.
+    if {[info exists spare_leaf_reach] && $distance > $spare_leaf_reach} {
+      set name "clock_leaf_[plain_name $flop]"
+      set master [[ord::get_db] findMaster $spare_leaf_buffer]
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $best
+      [$buffer findITerm Y] connect $net
+      odb::dbStringProperty_create $buffer spare_clock $clock
+      set leaf $net
+    }
+    [$flop findITerm CLK] connect $leaf
     $flop setDoNotTouch 1
-    lappend hung [list [$flop getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    lappend hung [list [$flop getName] [$leaf getName] $distance]
   }
   return $hung
 }
