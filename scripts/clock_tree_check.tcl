@@ -143,6 +143,48 @@ foreach clock {clk ring_clk} {
     fail "no sinks on $clock"
   }
 }
+
+# =============================================================================
+# Spare flops
+# =============================================================================
+
+# Every spare flop's clock pin must see no more slew than the worst clock pin
+# of the design's own flops, so that a fix that takes one in needs no new
+# clock wiring.
+set spare_worst 0.0
+set spare_name ""
+set own_worst 0.0
+set own_name ""
+set spares 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {[get_property [get_lib_cells -of_objects [$pin instance]] is_memory]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {[regexp {(^|/)spare_c[0-9]+_flop_[0-9]+/} $name]} {
+    incr spares
+    if {$slew > $spare_worst} {
+      set spare_worst $slew
+      set spare_name $name
+    }
+  } elseif {$slew > $own_worst} {
+    set own_worst $slew
+    set own_name $name
+  }
+}
+puts ""
+puts [format "%-24s  %10s  %s" "clock-pin slew" "worst (ps)" pin]
+puts [format "%-24s  %10.1f  %s" "own flops" $own_worst $own_name]
+puts [format "%-24s  %10.1f  %s" "spare flops ($spares)" $spare_worst $spare_name]
+puts [format "figure corner=%s spare_clock_slew_ps=%.1f own_clock_slew_ps=%.1f spare_flops=%d" \
+  $code $spare_worst $own_worst $spares]
+if {!$spares} {
+  fail "no spare flops found"
+} elseif {$spare_worst > $own_worst} {
+  fail [format "spare flop clock-pin slew %.1f ps at %s, above the own flops' worst %.1f ps" \
+    $spare_worst $spare_name $own_worst]
+}
 puts ""
 
 if {!$routed} {
