@@ -58,6 +58,9 @@ step signoff-function-attn_tile signoff_step "$LOGS/signoff-function-attn_tile" 
 
 step four-state make xcheck-rtl BUILD="$BUILD" THREADS="$THREADS"
 
+# The clk to ring_clk ratio of the 850 MHz socket
+step bench-850 make bench-850 BUILD="$BUILD"
+
 # =============================================================================
 # Synthesis and placement
 # =============================================================================
