@@ -175,6 +175,12 @@ set hold_margin_route    3
 set hold_margin_final    2
 set hold_cells           {HB4xp67_ASAP7_75t_R}
 
+# Ends that the final repair leaves under its margin, where no whole buffer
+# fits into the setup slack at SS, are padded at their pin with one of these
+# delay cells, stepped up while setup keeps the floor (ps).
+set hold_fine_cells        {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+set hold_fine_setup_floor  5
+
 # Goal of the recovery of release 1.2 for the hold cells of the final
 # layout (doc/recovery.rst, section 3), checked by make hold-buffers
 set hold_buffer_goal     300

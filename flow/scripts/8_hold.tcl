@@ -59,6 +59,92 @@ foreach instance [$block getInsts] {
   }
 }
 repair_hold $hold_margin_final
+
+# =============================================================================
+# Ends left under the margin
+# =============================================================================
+
+# The repair pads with whole buffers, and stops where the next one would not
+# fit into the end's setup slack at SS, as at an SRAM pin fed by a port. Such
+# an end gets one delay cell, stepped up through hold_fine_cells (SLVT, whose
+# delay at SS is the least for its delay at FF) while hold at FF is short and
+# setup at SS keeps hold_fine_setup_floor. Where a buffer drives the end, the
+# cell goes at that buffer's input, so that it drives one gate rather than
+# the end's own load (5.4 fF at an SRAM's ce_in).
+set fast_scenes [lsearch -all -inline -glob $scenes ff*]
+proc setup_at {pin} {
+  set path [lindex [find_timing_paths -path_delay max -scene [scene_name func ss] -to $pin -group_path_count 1] 0]
+  expr {$path eq "" ? 1e6 : [get_property $path slack]}
+}
+proc hold_at {pin} {
+  set slack 1e6
+  foreach scene $::fast_scenes {
+    set path [lindex [find_timing_paths -path_delay min -scene $scene -to $pin -group_path_count 1] 0]
+    if {$path ne ""} {
+      set slack [expr {min($slack, [get_property $path slack])}]
+    }
+  }
+  return $slack
+}
+
+set fine 0
+if {[info exists hold_fine_cells]} {
+  unset_dont_use [get_lib_cells $hold_fine_cells]
+  set ends [dict create]
+  foreach scene $fast_scenes {
+    foreach path [find_timing_paths -path_delay min -scene $scene -slack_max $hold_margin_final -group_path_count 100 -endpoint_path_count 1] {
+      dict set ends [get_full_name [get_property $path endpoint]] 1
+    }
+  }
+  foreach end [dict keys $ends] {
+    set pin [get_pins $end]
+    set hold [hold_at $pin]
+    set setup [setup_at $pin]
+    if {$hold >= $hold_margin_final || $setup < $hold_fine_setup_floor} {
+      puts $report [format "%-8s %-40s %-24s hold %6.1f setup %6.1f ps" left $end - $hold $setup]
+      continue
+    }
+    set load [sta::sta_to_db_pin $pin]
+    set driver [[$load getNet] getFirstOutput]
+    if {$driver ne "NULL" && [llength [[$load getNet] getITerms]] == 2
+        && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set load $iterm
+        }
+      }
+    }
+    set location [[$load getInst] getLocation]
+    set name hold_fine_[incr fine]
+    set cell [insert_buffer -buffer_cell [lindex $hold_fine_cells 0] -load_pins [get_pins [$load getName]] \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+      -buffer_name $name -net_name ${name}_net]
+    set cell [[[sta::sta_to_db_pin [get_pins [$load getName]]] getNet] getFirstOutput]
+    if {$cell eq "NULL"} {
+      error "no delay cell drives [$load getName] after insert_buffer"
+    }
+    set cell [$cell getInst]
+    set name [$cell getName]
+    if {[setup_at $pin] < $hold_fine_setup_floor} {
+      remove_buffers [get_cells $name]
+      puts $report [format "%-8s %-40s %-24s hold %6.1f setup %6.1f ps" left $end - $hold $setup]
+      continue
+    }
+    set step 0
+    while {[hold_at $pin] < $hold_margin_final && $step + 1 < [llength $hold_fine_cells]} {
+      replace_cell $name [lindex $hold_fine_cells [incr step]]
+      if {[setup_at $pin] < $hold_fine_setup_floor} {
+        replace_cell $name [lindex $hold_fine_cells [incr step -1]]
+        break
+      }
+    }
+    puts $report [format "%-8s %-40s %-24s hold %6.1f setup %6.1f ps" fine $end \
+      [[$cell getMaster] getName] [hold_at $pin] [setup_at $pin]]
+  }
+  set_dont_use [get_lib_cells $hold_fine_cells]
+}
+figures repaired
+
 foreach instance [$block getInsts] {
   set name [$instance getName]
   if {[dict exists $status $name]} {
