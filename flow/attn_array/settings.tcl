@@ -202,10 +202,13 @@ set clock_insertion_max  595
 set clock_skew_max       100
 
 # Spare flops join the nearest ungated leaf after the tree is built. One
-# farther than the reach gets a leaf buffer of its own beside it, so that its
-# clock pin sees a leaf's slew.
+# farther than the reach gets a leaf buffer of its own beside that leaf's
+# driver, on the driver's input, so that its clock arrives with the leaf's
+# and its clock pin sees a leaf's slew. Beside the flop, on the leaf's net,
+# the buffer made these flops the latest sinks (+45 ps) and doubled the
+# top's skew at SS to 72.9 ps (run A33, 35.1 ps in A34).
 set spare_leaf_reach     20.0
-set spare_leaf_buffer    BUFx4_ASAP7_75t_L
+set spare_leaf_buffer    BUFx6f_ASAP7_75t_L
 
 # Hold is repaired three times: after the tree on placement wires, after the
 # global route, and on the routed layout as sign-off extracts it (8_hold),
@@ -227,7 +230,14 @@ set setup_margin_routed  50
 set hold_margin_cts      3
 set hold_margin_route    3
 set hold_margin_final    5
-set hold_cells           {HB4xp67_ASAP7_75t_R}
+
+# At 1 GHz the top pads with SLVT alone. An RVT buffer or delay cell gives
+# about twice its FF delay at SS, an SLVT one 1.7 times, and the rst_n path
+# into each SRAM's ce_in, held 50 ps at FF against a budget from the mean,
+# kept 0.2 ps of setup with RVT padding (run A34) and 14.5 ps with SLVT
+# (run A35), for 2,985 hold cells.
+set hold_cells           {HB4xp67_ASAP7_75t_SL}
+set hold_barred_cells    {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
 
 # Ends that the final repair leaves under its margin, where no whole buffer
 # fits into the setup slack at SS, are padded at their pin with one of these

@@ -153,10 +153,13 @@ set clock_insertion_max  250
 set clock_skew_max       40
 
 # Spare flops join the nearest ungated leaf after the tree is built. One
-# farther than the reach gets a leaf buffer of its own beside it, so that its
-# clock pin sees a leaf's slew.
+# farther than the reach gets a leaf buffer of its own beside that leaf's
+# driver, on the driver's input, so that its clock arrives with the leaf's
+# and its clock pin sees a leaf's slew. Beside the flop, on the leaf's net,
+# the buffer made these flops the latest sinks (+45 ps) and doubled the
+# top's skew at SS to 72.9 ps (run A33, 35.1 ps in A34).
 set spare_leaf_reach     20.0
-set spare_leaf_buffer    BUFx4_ASAP7_75t_L
+set spare_leaf_buffer    BUFx6f_ASAP7_75t_L
 
 # Hold is repaired three times: after the tree on placement wires, after the
 # global route, and on the routed layout as sign-off extracts it (8_hold),

@@ -156,17 +156,30 @@ proc hang_spare_flops {} {
     set leaf $best
 
     # A flop farther than the reach from every ungated leaf, as on the top's
-    # mid channel, gets a leaf buffer of its own beside it, so that its clock
-    # pin sees the slew of a leaf and not that of the long wire.
+    # mid channel, gets a leaf buffer of its own. The buffer stands beside
+    # the nearest leaf's driver and shares its input, so that the flop's
+    # clock arrives with that leaf's and the leaf's own flops keep their
+    # load, and it drives the long wire, so that the flop's clock pin sees
+    # the slew of a leaf.
     if {[info exists spare_leaf_reach] && $distance > $spare_leaf_reach} {
       set name "clock_leaf_[plain_name $flop]"
       set master [[ord::get_db] findMaster $spare_leaf_buffer]
       set buffer [odb::dbInst_create $block $master $name]
-      $buffer setLocation $x $y
+      set driver [[$best getFirstOutput] getInst]
+      set parent NULL
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set parent [$iterm getNet]
+        }
+      }
+      if {$parent eq "NULL"} {
+        error "leaf driver [$driver getName] of spare flop [$flop getName] has no input net"
+      }
+      $buffer setLocation {*}[$driver getLocation]
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
-      [$buffer findITerm A] connect $best
+      [$buffer findITerm A] connect $parent
       [$buffer findITerm Y] connect $net
       odb::dbStringProperty_create $buffer spare_clock $clock
       set leaf $net
