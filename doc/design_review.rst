@@ -621,4 +621,139 @@ routing were found sound. The fix column says what has been done.
      - low
      - The scan table of the integration notes gives 1.4's lengths and the
        polarity of each chain.
-     - make eco-own-checks (scan shift on the ECO top).
+     - make eco-own-checks at release 1.4's commit (scan shift on the ECO
+       top).
+
+8 Review of the Speed Plan
+==========================
+
+The speed plan of the 1 GHz grade (Speed Plan: 1 GHz Grade, sections 1 to
+7) was reviewed before any RTL change of release 2.0 by a reviewer with no
+part in it. The review worked the tile's partition budgets across every tile
+boundary at SS and at FF, the accumulator loop of each instance and the edge
+unit loops under the SLVT cap, the claim that no RTL change is needed
+against the trial's slacks, and the power and IR drop predictions against
+the figures of release 1.4. Timing was read on the finished tile T17 and
+the finished top A33, each corner in a session of its own with the port
+budgets counted from the register that sign-off chooses, and flat across
+the hierarchy at SS and FF. The budgets hold across every boundary: the
+worst tile-to-tile hop reads +165.6 ps at SS (score, tile 2 to tile 1), the
+worst hold between tiles +60.1 ps at FF, and the narrowest hold at a tile
+edge +7.7 ps (tile 4's score_out into ``g_edge[2]``). Every accumulator loop
+reads +148.7 ps flat, and its worst path holds RVT and LVT cells alone, so
+the SLVT share could rise to the cap without touching it. The edge unit
+loops read +183.5 ps or more. The plan makes no RTL change, so the review of
+RTL changes against the Attention Array Interface, cycle by cycle, had
+nothing to cover. The workload's power run and the static drop were not
+run in the review, so power and drop were checked by arithmetic alone. The
+fix column says what has been done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Section 3.2 gave rst_n to ``u_query_buf.u_sram.u_ram/ce_in`` as met
+       on both sides from the flow's +1.7 ps of setup and +5.1 ps of hold,
+       but sign-off's slack check of A30 read -2.9 ps of hold at FF against
+       the goal of +2 ps. At about 2 ps of setup at SS for each ps of RVT
+       padding at FF, the plan's figures left no room to close it.
+     - high
+     - The hold stage pads an end that its repair leaves short with one
+       SLVT delay cell at the input of the end's driving buffer (A33:
+       +12.0 ps at SS and +8.5 ps at FF as sign-off times it), and the top
+       pads all hold with SLVT cells (A35: +14.5 ps of setup at the
+       output SRAM's ce_in). Section 3.2 gives sign-off's figures and the
+       fallback, a guard register beside each SRAM, which would need a
+       review against the interface's resets.
+     - Sign-off's slack check of the top (hold at FF in both modes);
+       make flat-timing (runs/speed_2.0.rst).
+   * - G2
+     - The flow counts the port budgets from other registers than sign-off
+       does, so the plan's port figures were the flow's. On T17 the flow
+       times score_out from ``g_row[0].g_pe[0].pe.accumulator_q[1]`` at SS
+       and reads +28.5 ps, and sign-off, from
+       ``g_row[1].g_pe[1].pe.product_q[35]``, reads +49.1 ps. On A30 the
+       two hold figures at ce_in differed by 8 ps, more than the final
+       hold margin of 5 ps.
+     - medium
+     - Not changed in the flow for 2.0 (finding R6 of section 5 stands).
+       The plan and the record quote sign-off's figures for the port
+       classes, and the top's ends within 10 ps of the margin are read
+       again in one session per corner as sign-off reads them.
+     - Sign-off's slack check of the tile and the top.
+   * - G3
+     - The leaf buffers that section 3.3 gave eight spare flops, beside
+       the flops on the leaf's net, made them the latest sinks of the flat
+       tree. A33 reads 453.2 ps of insertion at SS, at
+       ``spare_c41_flop_0/CLK`` behind a buffer of 44.6 ps, and 72.4 ps of
+       skew, against section 5's 417.0 and 39.2 ps, within the limits of
+       595 and 100 ps. The review's own flat read also found the eight new
+       nets, named as their buffers, read only in part from the
+       extraction; the project's clock tree check at SS passed on A33 and
+       read 453.6 ps and 72.9 ps.
+     - medium
+     - Each spare leaf buffer stands beside the leaf's driver and shares
+       its input, and its net has a name of its own (``_net``). A34 reads
+       409.5 ps of insertion and 35.1 ps of skew at SS, and A35 26.5 ps
+       of spare flop slew at TT against 28.0 ps for the design's own flops.
+     - make clock-tree (SS, TT and FF); make flat-timing.
+   * - G4
+     - The plan predicts hold for the top and flat alone. The tile reads
+       +2.4 ps at FF in the functional mode and +2.2 ps in the shift mode,
+       both from ``key_in[40]`` to ``key_q[40]``, 0.2 ps above the goal,
+       with a final hold margin of 2 ps in the flow.
+     - low
+     - The record gives the tile's hold in both modes. The tile's margin
+       stays at 2 ps, since T17 passes, and a later tile with less would
+       take 3 ps.
+     - Sign-off's slack check of the tile (hold at FF, both modes).
+   * - G5
+     - Section 1.2 gave 165 + 765 = 930 ps "with the channel", but the
+       channel comes on top, and the 35 ps left of the 965 ps hop must also
+       carry the clock difference between the two tiles. The rows cross
+       the 8.1 um mid channel, not the 4 um one. The score hop "in tile 0"
+       of section 3.2 does not match A33's flat timing, where tile 0's
+       score_out feeds the spine (+549.0 ps) and the tile-to-tile score hops
+       read +165.6 to +172.5 ps.
+     - low
+     - Section 1.2 states what the 35 ps must carry and names the mid
+       channel for the rows. The record gives the flat hops of the final
+       layout.
+     - make flat-timing (hops through both tiles).
+   * - G6
+     - Section 3.2 ruled out an RTL change for the sequencer inputs, but
+       the increment of seq_keys can leave the port path with no cycle
+       changed: keys_left and values_left would load seq_keys and the
+       stream end when the count passes zero. seq_start, which selects the
+       load, could only be registered at the cost of a cycle.
+     - low
+     - Section 3.2 names the cycle-neutral change as the fallback. It is
+       not needed: the class reads +43.5 ps on A35.
+     - Sign-off's slack check of the top.
+   * - G7
+     - The power prediction holds: 16 tiles at 6.498 mW, the top's own
+       29.4 mW and the SRAMs' 8 mW of release 1.4, scaled by 1.176 and by
+       the trial's added cells, give 167.9 mW, and T17's 7.748 mW a tile
+       puts the block near 167 mW. Section 6 said the drop rises with a
+       current 1.18 times larger (1.13% at the top), while its table gave
+       1.15% and 0.24%, which follow from the logic's 1.20.
+     - low
+     - Section 6 gives the ratio that it uses (1.20 for the logic, the
+       SRAMs fixed) and says that the drop was not run on the trial.
+     - Sign-off's power and IR drop checks of both levels.
+   * - G8
+     - The plan cited a record of the grade's runs that had not landed,
+       whose draft gave the spare leaf buffers to A31 while the commit of
+       the fix gives them to A30. None of T16, T17 and A29 to A33 had a
+       row in the table of runs.
+     - low
+     - The record (runs/speed_2.0.rst) names the run that first carried
+       each fix, and every run of the grade has a row in the table of
+       runs.
+     - The table of runs and the record of the grade.
