@@ -317,6 +317,19 @@ handoff-check:
 	grep -v '^\[INFO' $$log; echo "warnings: $$(grep -c WARNING $$log)"; \
 	exit $$status
 
+# The hand-off's abstracts against those of an earlier release, rebuilt at
+# that release's commit (README): outline, pin names, and the layer and place
+# of every pin shape.
+LEF_REFERENCE ?= $(error LEF_REFERENCE names the folder with the earlier attn_tile.lef and attn_array.lef)
+
+.PHONY: lef-compare
+
+lef-compare:
+	@status=0; for level in attn_tile attn_array; do \
+	  $(PYTHON) scripts/compare_lef.py --reference $(LEF_REFERENCE)/$$level.lef \
+	    --candidate $(HANDOFF)/$$level/$$level.lef --macro $$level || status=1; \
+	done; exit $$status
+
 # =============================================================================
 # Pictures
 # =============================================================================
