@@ -1,19 +1,19 @@
 name,figure,value
 attn_array,bench_group_cycles,1247
 attn_array,bench_last_beat_cycles,1471
-attn_array,cell_area_um2,7315.4
+attn_array,cell_area_um2,7478.69
 attn_array,core_area_um2,96039.3
 attn_array,die_area_um2,97753.9
 attn_array,excepted_endpoints,404
 attn_array,exceptions,10
-attn_array,hold_slack_ns,0.004636
-attn_array,max_delays_ns,1.176
-attn_array,period_ns,1.176
-attn_array,power_mw,141.418
-attn_array,setup_slack_ns,0.071308
-attn_array,synth_cells,33729
-attn_array,timed_endpoints,51522
-attn_array,wire_length_um,275903
+attn_array,hold_slack_ns,0.005026
+attn_array,max_delays_ns,1
+attn_array,period_ns,1
+attn_array,power_mw,166.901
+attn_array,setup_slack_ns,0.014689
+attn_array,synth_cells,34146
+attn_array,timed_endpoints,51526
+attn_array,wire_length_um,274020
 attn_array_eco,bench_group_cycles,1247
 attn_array_eco,bench_last_beat_cycles,1471
 attn_array_eco,cell_area_um2,7315.4
@@ -31,15 +31,15 @@ attn_array_eco,timed_endpoints,51526
 attn_array_eco,wire_length_um,276193
 attn_tile,bench_group_cycles,1247
 attn_tile,bench_last_beat_cycles,1471
-attn_tile,cell_area_um2,2872.71
+attn_tile,cell_area_um2,2929.03
 attn_tile,core_area_um2,4340.17
 attn_tile,die_area_um2,4483.64
 attn_tile,excepted_endpoints,0
 attn_tile,exceptions,2
-attn_tile,hold_slack_ns,0.002546
-attn_tile,period_ns,1.176
-attn_tile,power_mw,6.49826
-attn_tile,setup_slack_ns,0.070529
-attn_tile,synth_cells,18211
+attn_tile,hold_slack_ns,0.002365
+attn_tile,period_ns,1
+attn_tile,power_mw,7.74845
+attn_tile,setup_slack_ns,0.049091
+attn_tile,synth_cells,18921
 attn_tile,timed_endpoints,10372
-attn_tile,wire_length_um,102714
+attn_tile,wire_length_um,106454
