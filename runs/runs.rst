@@ -66,6 +66,15 @@ A26    attn_array GDS              +77.7     0        +2.2     0         0     7
 A27    attn_array GDS              +77.7     0        +3.2     0         0     7,312.1      spares_1.3.rst
 A28    attn_array GDS              +70.8     0        +5.1     0         0     7,315.4      release_1.3.rst
 E2     attn_array ECO to GDS       +70.8     0        +5.1     n/a       0     7,315.4      eco_2.rst
+T16    attn_tile  global route     -27.5     n/a      n/a      n/a       n/a   n/a          speed_2.0.rst
+T17    attn_tile  GDS              +28.5     0        +2.4     0         0     2,929.0      speed_2.0.rst
+A29    attn_array clock tree       -39.1     n/a      n/a      n/a       n/a   n/a          speed_2.0.rst
+A30    attn_array GDS              +1.7      0        +5.1     0         0     n/a          speed_2.0.rst
+A31    attn_array GDS              +3.7      0        +0.6     0         0     n/a          speed_2.0.rst
+A32    attn_array GDS              -3.7      -3.7     +5.1     0         0     n/a          speed_2.0.rst
+A33    attn_array GDS              +3.9      0        +5.1     0         0     n/a          speed_2.0.rst
+A34    attn_array GDS              +0.2      0        +5.1     0         0     n/a          speed_2.0.rst
+A35    attn_array GDS              +14.5     0        +5.0     0         0     7,478.7      release_2.0.rst
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 
 The hold figures are the unpadded port paths of an ideal clock and are not
@@ -131,3 +140,12 @@ on the final database of A28, which adds STATUS.STALL in the metal layers
 alone; its slacks are those of the ECO's final report on the extracted
 layout, its DRC count the router's check and the kit's deck, and its area
 that of A28, since no cell changes (runs/eco_2.rst).
+
+T16, T17 and A29 to A35 belong to the 1 GHz grade of release 2.0 and carry
+ECO 2 in the sources (runs/speed_2.0.rst). Their slacks are at 1.0 ns, the
+flow's on the open extractor's parasitics at finish, or at the stage
+reached for T16 and A29; A31's are a read of its final layout in one session
+as sign-off reads it. Their DRC count is the router's. A30 missed hold in
+sign-off (-2.9 ps at FF) where its finish report read +5.1 ps. Release 2.0
+rebuilt T17 and A35 from a fresh clone and signed them off
+(runs/release_2.0.rst).
