@@ -704,10 +704,12 @@ fix column says what has been done.
        of spare flop slew at TT against 28.0 ps for the design's own flops.
      - make clock-tree (SS, TT and FF); make flat-timing.
    * - G4
-     - The plan predicts hold for the top and flat alone. The tile reads
-       +2.4 ps at FF in the functional mode and +2.2 ps in the shift mode,
-       both from ``key_in[40]`` to ``key_q[40]``, 0.2 ps above the goal,
-       with a final hold margin of 2 ps in the flow.
+     - The plan predicts hold for the top and flat alone. Timed as
+       sign-off times it, the tile reads +2.4 ps at FF in the functional
+       mode and +2.2 ps in the shift mode, both from ``key_in[40]`` to
+       ``key_q[40]``, 0.2 ps above the goal, with a final hold margin of
+       2 ps in the flow. Sign-off's own slack check of T17 read +2.4 ps in
+       both modes.
      - low
      - The record gives the tile's hold in both modes. The tile's margin
        stays at 2 ps, since T17 passes, and a later tile with less would

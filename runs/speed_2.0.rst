@@ -202,7 +202,7 @@ Hold at FF, tile                 +2.5 ps           +2 to +6 ps       +2.4 ps    
 Hold at FF, top                  +4.6 ps           +2 to +6 ps       +5.0 ps           top sign-off, A35
 Hold at FF, flat                 +3.4 ps           +2 to +6 ps       +2.5 ps           flat timing, T17 with A35
 Accumulator loop, flat           +154.5 ps         +140 to +150 ps   +148.2 ps         flat timing, T17 with A35
-Edge loops, flat                 +200.6 ps         over +140 ps      +257.9 ps         flat timing, T17 with A35
+Edge loops, flat                 +200.6 ps         over +140 ps      +177.3 ps         flat timing, T17 with A35
 Block power at TT, workload      141.41 mW         168 mW, within 3  166.9 mW          top sign-off, A35
 Tile power at TT, workload       6.50 mW           n/a               7.75 mW           tile sign-off, T17
 SLVT share, tile and top         5.9%, 3.2%        7 to 10% each     8.5%, 13.2%       final DEFs, T17 and A35
