@@ -279,7 +279,10 @@ handoff: $(TOP_RESULTS)/final/attn_array.gds $(TOP_VIEWS) $(TILE_VIEWS) $(call h
 # an output budget at another arrival of its reference pin than the flow, so
 # it reads the numeric form. It passes no rising edge through a clock gate
 # whose test enable is held at 1, so in shift mode it leaves the registers
-# behind the gates untimed: those sessions are shown and not judged.
+# behind the gates untimed: those sessions are shown and not judged. Where
+# the open timer reads a figure better than the flow, it passes only if it
+# equals the level's sign-off figure, since the two compute some cells' arcs
+# alike and otherwise than the flow.
 HANDOFF_CHECK     ?= $(BUILD)/handoff_check_2.0
 HANDOFF_TOLERANCE  = 1.0
 STA               ?= sta
@@ -288,7 +291,7 @@ STA               ?= sta
 
 handoff_check_env = LEVEL=$$level MODE=$$mode CORNER=$$corner FORM=$$form HANDOFF=$(HANDOFF) \
   REFERENCE=$(HANDOFF_SDC)/$$level.$$mode.slack FLOW_REPORT=$$results/reports/9_finish.rpt \
-  TOLERANCE=$(HANDOFF_TOLERANCE)
+  TOLERANCE=$(HANDOFF_TOLERANCE) SIGNOFF_REPORT=$(BUILD)/signoff/$$level/report.json
 
 handoff-check:
 	@mkdir -p $(HANDOFF_CHECK)

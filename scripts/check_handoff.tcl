@@ -166,6 +166,48 @@ if {$mode eq "func"} {
 # flow), so in it only the figures over all paths are judged, and those from
 # the inputs and to the outputs are shown.
 
+#
+# The open timer and sign-off compute the min arc of some cells otherwise
+# than the flow (an AO32x1 SLVT, B2 to Y falling, 18.3 ps in both against
+# 13.1 ps in the flow, on the top's worst hold path at SS), so there a figure
+# over all paths that reads better than the flow still passes if it equals
+# sign-off's figure of the same mode and corner within the tolerance
+# (SIGNOFF_REPORT, the level's report.json).
+set signoff_all [dict create]
+if {$timer eq "open" && [info exists ::env(SIGNOFF_REPORT)]} {
+  package require json
+  set file [open [need $::env(SIGNOFF_REPORT)]]
+  set report [json::json2dict [read $file]]
+  close $file
+  set items {}
+  if {[catch {dict get $report checks slack items} items]} {
+    fail "$::env(SIGNOFF_REPORT): no slack check"
+  }
+  foreach check {setup hold} {
+    set worst ""
+    foreach name [list $check/$mode/$code output_$check/$mode/$code] {
+      set found 0
+      foreach item $items {
+        if {[dict get $item name] ne $name} {
+          continue
+        }
+        if {![regexp {^(-?[0-9.]+) ns} [dict get $item text] -> value]} {
+          fail "$::env(SIGNOFF_REPORT): unparsed item $name: [dict get $item text]"
+        }
+        set value [expr {1000.0 * $value}]
+        if {$worst eq "" || $value < $worst} {
+          set worst $value
+        }
+        set found 1
+      }
+      if {!$found} {
+        fail "$::env(SIGNOFF_REPORT): no item $name"
+      }
+    }
+    dict set signoff_all $check $worst
+  }
+}
+
 # Worst slack of the paths that the arguments select, or none
 proc worst {args} {
   set worst ""
@@ -233,9 +275,18 @@ foreach {check side} {setup max hold min} {
       incr failures
     } elseif {$form eq "number" && $diff > $tolerance} {
       set verdict "  better than the flow"
-      incr failures
+      if {[dict exists $signoff_all $check] && abs($slack - [dict get $signoff_all $check]) <= $tolerance} {
+        append verdict ", as sign-off"
+      } else {
+        incr failures
+      }
     }
     puts [format "%-6s %-8s %12.4f %12.4f %10.4f  %s%s" $check $label $slack $value $diff $source $verdict]
+  }
+  if {[dict exists $signoff_all $check]} {
+    set value [dict get $signoff_all $check]
+    puts [format "%-6s %-8s %12.4f %12.4f %10.4f  %s" $check all [dict get $read all] $value \
+      [expr {[dict get $read all] - $value}] sign-off]
   }
 }
 
