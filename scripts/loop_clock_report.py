@@ -136,15 +136,24 @@ def clock_figures(path, corner):
     clocks = {}
     wanted = ("sinks", "flops", "arrival_min_ps", "arrival_mean_ps", "arrival_max_ps", "flop_mean_ps",
               "insertion_ps", "insertion_limit_ps", "skew_ps", "skew_limit_ps")
+    slew_keys = ("spare_clock_slew_ps", "own_clock_slew_ps", "spare_flops")
+    slew = {}
     for where, pairs in figures:
+        if "spare_clock_slew_ps" in pairs:
+            require(pairs, slew_keys, where)
+            store(slew, "spare", {key: number(pairs[key], where) for key in slew_keys}, where)
+            continue
         clock = pairs.get("clock")
         if clock not in CLOCKS:
             raise ReportError(f"{where}: unknown figure {pairs}")
         require(pairs, wanted, where)
         store(clocks, clock, {key: number(pairs[key], where) for key in wanted}, where)
     missing = [clock for clock in CLOCKS if clock not in clocks]
+    if "spare" not in slew:
+        missing.append("the spare flops' clock-pin slew")
     if missing:
         raise ReportError(f"{path}: no figure for clock " + ", ".join(missing))
+    clocks["spare slew"] = slew["spare"]
     return header, clocks, verdict
 
 
@@ -296,6 +305,13 @@ def write_sheet(args):
             limit_rows.append([clock, corner, plain(figure["insertion_ps"]), plain(figure["insertion_limit_ps"]),
                                plain(figure["skew_ps"]), plain(figure["skew_limit_ps"]),
                                "met" if insertion == skew == "met" else "missed"])
+    slew_rows = []
+    for corner in CLOCK_CORNERS:
+        figure = clocks[corner]["spare slew"]
+        result = judge(f"spare flop clock-pin slew at {corner}", figure["spare_clock_slew_ps"],
+                       figure["own_clock_slew_ps"], below=True)
+        slew_rows.append([corner, f"{int(figure['spare_flops']):,}", plain(figure["spare_clock_slew_ps"]),
+                          plain(figure["own_clock_slew_ps"]), result])
     if len(insertion_limits) != 1 or len(skew_limits) != 1:
         raise ReportError("the clock logs disagree on the insertion or skew limit")
     insertion_limit = insertion_limits.pop()
@@ -364,6 +380,11 @@ def write_sheet(args):
         The specification sets these limits at SS and FF. The TT rows give the clock
         latency for integration. The arrival at the two SRAM clock pins takes the
         pin load of the SRAM's typical-only model."""))
+
+    parts.append(para("""
+        The worst clock-pin slew of the spare flops is held to that of the design's
+        own flip-flops at each corner, as the following table gives."""))
+    parts.append(table(["Corner", "Spare flops", "Spare worst (ps)", "Own worst (ps)", "Result"], slew_rows))
 
     parts.append(heading("5 Whole Block", "="))
     parts.append(para("""
