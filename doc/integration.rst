@@ -30,7 +30,8 @@ The clock latency at 1 GHz is given in section 3, and the crossing bound of
 section 7 is now one core period of 1,000 ps. The cells, their places and the
 wiring are new, so every view other than the abstracts is delivered again,
 and scan chains 33 and 34 change length and polarity (section 6). Both levels
-passed sign-off on T17 and A35, and the figures in these notes were measured
+passed sign-off with the release bars on T17 and A35 (runs/release_2.0.rst),
+and the figures in these notes were measured
 on those runs unless a table names another. Section 10 compares the two
 releases.
 
@@ -535,20 +536,20 @@ The following was not checked at either level:
   four of its runs are repeated with clk at 1,176 ps. The review's cycle
   model, which covered other ratios, is not part of the project.
 - fault coverage of the scan chains, since only shift was simulated
-- sign-off with the release bars, since the runs of T17 and A35 quoted here
-  were made without them
 - the survival of the query slots across a scan shift on 2.0 (section 6)
-- the views of 2.0 in the chip's own context. ``make handoff-check`` reads
-  the hand-off back from its own files and the kit alone. In the router's
-  timer each level in both modes at SS, TT and FF must give the flow's setup
-  and hold over all paths, from the inputs and to the outputs within 1.0 ps
-  with the reference-pin constraints, and no better than the flow by more
-  than 1.0 ps with the numeric ones. In the open timer the numeric
-  constraints must read setup and hold over all paths no better than the
-  flow by more than 1.0 ps in both modes of the top and in the tile's
-  functional mode. The tile's shift mode is shown and not judged there,
-  since that timer leaves the registers behind the clock gates untimed
-  (section 2). The top's abstract and three timing views must link in a
-  wrapper with all 1,765 signal pins. Release 1.4 passed this read-back, but
-  the hand-off constraints of 2.0 were not written and the read-back was not
-  run on T17 with A35 for these notes.
+- the views of 2.0 in the chip's own context, beyond the read-back of
+  ``make handoff-check``, which reads the hand-off from its own files and the
+  kit alone. In the release run of 2.0, in the router's timer, each level in
+  both modes at SS, TT and FF gave the flow's setup and hold over all paths,
+  from the inputs and to the outputs within 1.0 ps with the reference-pin
+  constraints, and no better than the flow by more than 1.0 ps with the
+  numeric ones. In the open timer the numeric constraints read setup and
+  hold over all paths no better than the flow by more than 1.0 ps in both
+  modes of the top and in the tile's functional mode, except the top's hold
+  at SS and TT, which read up to 2.1 ps better than the flow and equal to
+  sign-off's within 0.01 ps: the open timer and sign-off give an AO32x1 SLVT
+  on the top's worst hold path at SS a longer min arc than the flow. The
+  tile's shift mode is shown and not judged there, since that timer leaves
+  the registers behind the clock gates untimed (section 2). The top's
+  abstract and three timing views link in a wrapper with all 1,765 signal
+  pins.
