@@ -436,14 +436,24 @@ module attn_array (
 
   logic [31:0] status;
   logic        held;
+  logic        hold_after_reset;
 
   // STATUS.HELD, from release 1.1: HOLD has reached the sequencer, no group
   // runs and seq_ready is low. seq_ready is registered with HOLD low in its
   // term, so once it is low under HOLD it stays low, and no start can be
   // accepted until HOLD clears in this domain. A start accepted in the cycle
   // in which HOLD arrives finds seq_ready still high, so that cycle and the
-  // group after it read 0.
-  assign held   = hold & ~busy & ~seq_ready;
+  // group after it read 0. HOLD counts from the cycle after the spine's
+  // reset, so the first snapshot after rst_n shows the reset value of STATUS.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_after_reset <= 1'b0;
+    end else begin
+      hold_after_reset <= hold;
+    end
+  end
+
+  assign held   = hold & hold_after_reset & ~busy & ~seq_ready;
   assign status = {24'd0, last_nan, stall, held, out_pending, busy};
 
   attn_ring u_ring (

@@ -134,6 +134,7 @@ module attn_out_buf (
     .clk        (clk),
     .scan_en    (scan_en),
     .rst_n_pin  (rst_n_pin),
+    .keep_write (1'b0),
     .enable     (word_valid | read_issue),
     .write      (word_valid),
     .address    (sram_address),

@@ -74,8 +74,20 @@ module attn_query_buf (
     end
   end
 
+  // The writes of a beat accepted with the rst_n pin high run to their end
+  // although rst_n falls in between (the Attention Array Interface, section
+  // 5). pin_history[i] is the pin i + 1 edges ago, so pin_history[write_word]
+  // tells whether the beat was accepted with the pin high. A beat accepted in
+  // the first cycle of rst_n low is discarded and not written.
+  logic [3:0] pin_history;
+  logic       write_permit;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    pin_history <= {pin_history[2:0], rst_n_pin};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst && pin_history == 4'd0) begin
       writing    <= 1'b0;
       write_word <= 2'd0;
     end else if (accept) begin
@@ -86,6 +98,20 @@ module attn_query_buf (
       write_word <= write_word + 2'd1;
     end
   end
+
+  // After a scan shift every register holds shifted data, and pin_history
+  // holds the pin's low only four edges after scan_en falls. shift_seen is on
+  // no scan chain, so it takes scan_en during the shift itself, and together
+  // with shift_recent it bars the writes over those four cycles.
+  logic       shift_seen;
+  logic [2:0] shift_recent;
+
+  always_ff @(posedge clk) begin
+    shift_seen   <= scan_en;
+    shift_recent <= {shift_recent[1:0], shift_seen};
+  end
+
+  assign write_permit = writing & pin_history[write_word] & ~shift_seen & ~(|shift_recent);
 
   // ==========================================================================
   // Fill reads
@@ -146,6 +172,7 @@ module attn_query_buf (
     .clk        (clk),
     .scan_en    (scan_en),
     .rst_n_pin  (rst_n_pin),
+    .keep_write (write_permit),
     .enable     (sram_enable),
     .write      (writing),
     .address    (sram_address),

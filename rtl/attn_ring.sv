@@ -187,6 +187,7 @@ module attn_ring (
   logic control_ack_ring;
   logic control_req_clk;
   logic control_data;
+  logic ring_rst_clk;
 
   attn_sync u_control_ack_sync (
     .clk (ring_clk),
@@ -211,25 +212,34 @@ module attn_ring (
     end
   end
 
+  // The clk side of this handshake belongs to the ring slice and takes
+  // ring_rst_n, not rst_n, so that transfers go on while rst_n is low and
+  // HOLD is current when the sequencer leaves reset. hold clears only with
+  // both resets, which keeps it defined after power-up and scan shift.
+  attn_sync u_ring_rst_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (ring_rst),
+    .q   (ring_rst_clk)
+  );
+
   attn_sync u_control_req_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (ring_rst_clk),
     .d   (control_req),
     .q   (control_req_clk)
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (ring_rst_clk) begin
       control_ack <= 1'b0;
     end else begin
       control_ack <= control_req_clk;
     end
   end
 
-  // hold is cleared by rst and taken again by the first transfer after it,
-  // a few cycles before the ports open
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst && ring_rst_clk) begin
       hold <= 1'b0;
     end else if (control_req_clk && !control_ack) begin
       hold <= control_data;

@@ -6,6 +6,7 @@ module attn_sram (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        rst_n_pin,
+  input  logic        keep_write,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -18,9 +19,11 @@ module attn_sram (
   // register holds shifted data, and the internal reset passes two registers
   // of its own, so the registers behind the enable take it only at the third
   // edge after the pin falls. The pin itself is clean from the first edge.
+  // keep_write lets a write that the owner knows to be its own go on while
+  // the pin is low.
   logic chip_enable;
 
-  assign chip_enable = enable & ~scan_en & rst_n_pin;
+  assign chip_enable = enable & ~scan_en & (rst_n_pin | keep_write);
 
   fakeram_256x64 u_ram (
     .clk     (clk),
