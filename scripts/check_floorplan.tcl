@@ -386,16 +386,33 @@ proc spare_used {instance} {
   return 0
 }
 
+# A register named in scan_off_chain stays a plain flop on purpose.
+proc off_chain {instance} {
+  set name [string map {\\ {}} [$instance getName]]
+  foreach pattern $::scan_off_chain {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set flops {}
+set kept 0
 foreach instance [$block getInsts] {
   if {[is_spare $instance] && ![spare_used $instance]} {
     continue
   }
   if {[string match {SDFH*} [[$instance getMaster] getName]]} {
     lappend flops $instance
+  } elseif {[string match {DFF*} [[$instance getMaster] getName]] && [off_chain $instance]} {
+    incr kept
   } elseif {[string match {DFF*} [[$instance getMaster] getName]]} {
     fail "[$instance getName] is no scan flop"
   }
+}
+if {$kept != [llength $scan_off_chain]} {
+  fail "$kept plain flops kept off the chains, [llength $scan_off_chain] named in scan_off_chain"
 }
 
 foreach flop $flops {

@@ -117,6 +117,10 @@ set scan_sync_first      {*first_stage*}
 set scan_block_chains    {{g_tile\[*\].u_tile} 2}
 set scan_column_width    10.80
 
+# The query buffer's scan_en register must take scan_en during the shift, so
+# that it can bar the SRAM writes of the shifted state after it.
+set scan_off_chain       {u_query_buf.shift_seen*}
+
 # =============================================================================
 # Placement
 # =============================================================================

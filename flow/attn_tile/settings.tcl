@@ -91,6 +91,7 @@ set scan_chains          {{clk scan_in[0] scan_out[0]} {clk scan_in[1] scan_out[
 set scan_sync_first      {}
 set scan_block_chains    {}
 set scan_column_width    8.37
+set scan_off_chain       {}
 
 # =============================================================================
 # Placement

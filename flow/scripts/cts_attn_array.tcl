@@ -52,7 +52,7 @@ foreach iterm [$clock_net getITerms] {
     lappend tile_pins $iterm
   } elseif {$master eq $sram_master} {
     lappend sram_pins $iterm
-  } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* $master]} {
+  } elseif {[[$iterm getMTerm] getName] eq "CLK" && ([string match SDFH* $master] || [string match DFFHQN* $master])} {
     lappend flop_pins $iterm
   } else {
     error "clk reaches [$instance getName] ($master), which no part of the tree expects"
