@@ -33,8 +33,9 @@ CELL_MODELS  = $(CHECKS_DIR)/cells/cells.f
 
 # Flip-flops of a netlist with their roles: "spare" for a spare flop still
 # unused (SI and SE on a tie net of its own cluster, QN open), "used" for a
-# spare flop wired otherwise and "chain" for the rest. Every flop but the
-# unused spares must sit on a chain. An instance may span several lines and
+# spare flop wired otherwise, "off" for a plain flop (the layout's floorplan
+# check holds these to the level's scan_off_chain list) and "chain" for the
+# rest. Every other flop must sit on a chain. An instance may span several lines and
 # is read up to its semicolon.
 flop_roles = awk ' \
   function pin(text, name,   start) { \
@@ -52,6 +53,7 @@ flop_roles = awk ' \
     split(statement, words); \
     name = words[2]; \
     role = "chain"; \
+    if (words[1] ~ /^DFF/) role = "off"; \
     if (match(name, /^spare_c[0-9]+_/)) { \
       tie = "^" substr(name, 1, RLENGTH) "low_[0-9]+$$"; \
       unused = pin(statement, "SI") ~ tie && pin(statement, "SE") ~ tie && pin(statement, "QN") == ""; \
@@ -61,8 +63,9 @@ flop_roles = awk ' \
   }' $(1)
 list_flops  = $(call flop_roles,$(1)) > $(2) && \
   echo "unused spare flops left out of the chains (SI and SE tied, QN open): $$(grep -c '^spare ' $(2))," \
+  "plain flops kept off the chains: $$(grep -c '^off ' $(2))," \
   "spare flops in use and counted: $$(grep -c '^used ' $(2)), all flops with their roles in $(2)"
-count_flops = $$(grep -cv '^spare ' $(1))
+count_flops = $$(grep -cvE '^(spare|off) ' $(1))
 
 # A run passes on exit 0 and its own verdict line; a crash, a time-out or a
 # missing line fails it.
@@ -159,9 +162,9 @@ bench-850:
 	$(call need,$(BENCH_RTL) $(SRAM_MODEL) tests/seq_cells.sv $(BENCH_MAIN) $(BENCH_PROBE))
 	@mkdir -p $(BENCH_DIR)
 	@failed=0; \
-	  $(call bench_run,attn_array_tb,$(BENCH_MAIN),$(call bench_args,designs/attn_array.json,ring),ring) || failed=$$((failed + 1)); \
+	  $(call bench_run,attn_array_tb,$(BENCH_MAIN),$(call bench_args,designs/attn_array.json,ring$(comma)stall),ring) || failed=$$((failed + 1)); \
 	  $(call bench_run,attn_array_tb,$(BENCH_MAIN),$(call bench_args,designs/attn_array.json,held),held) || failed=$$((failed + 1)); \
-	  $(call bench_run,attn_array_tb,$(BENCH_MAIN),$(call bench_args,designs/attn_array.json,held_resets),held_resets) || failed=$$((failed + 1)); \
+	  $(call bench_run,attn_array_tb,$(BENCH_MAIN),$(call bench_args,designs/attn_array.json,held_resets$(comma)stall_resets),held_resets) || failed=$$((failed + 1)); \
 	  $(call bench_run,attn_array_probe_tb,$(BENCH_PROBE),$(call bench_args,signoff/attn_array.toml,snapshot),probe_snapshot) || failed=$$((failed + 1)); \
 	  test $$failed -eq 0 || { echo "FAIL $$failed of 4 runs at $(BENCH_PERIOD) ns, logs in $(BENCH_DIR)"; exit 1; }
 	@echo "BENCH-850 PASS: 4 of 4 runs at $(BENCH_PERIOD) ns"
