@@ -61,9 +61,9 @@
       "+test=corners +seed=5 +period_ns=1.0",
       "+test=long +period_ns=1.0",
       "+test=review +seed=6 +period_ns=1.0",
-      "+test=ring +seed=7 +period_ns=1.0",
+      "+test=ring,stall +seed=7 +period_ns=1.0",
       "+test=held +seed=9 +period_ns=1.0",
-      "+test=held_resets +seed=10 +period_ns=1.0"
+      "+test=held_resets,stall_resets +seed=10 +period_ns=1.0"
     ]
   },
   "spec": [
