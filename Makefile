@@ -390,7 +390,7 @@ signoff-top: top signoff-tile
 
 # Every level from its sources, then the project's own checks of the top
 signoff: signoff-tile signoff-top
-	$(MAKE) -k own-checks checks hold-buffers spares final-utilization
+	$(MAKE) -k own-checks checks hold-buffers spares final-utilization final-vt-share
 
 # =============================================================================
 # Own checks
@@ -424,6 +424,13 @@ spares: $(BUILD)/attn_tile/reports/9_finish.rpt $(BUILD)/attn_array/reports/9_fi
 	  $(CHECK) scripts/spare_list.tcl
 	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/final/attn_tile.def $(CHECK) scripts/spare_reach.tcl
 	LEVEL=attn_array DEF=$(BUILD)/attn_array/final/attn_array.def $(CHECK) scripts/spare_reach.tcl
+
+# SLVT share of each final layout, after the hold and ECO stages' cells
+.PHONY: final-vt-share
+
+final-vt-share: $(BUILD)/attn_tile/reports/9_finish.rpt $(BUILD)/attn_array/reports/9_finish.rpt
+	LEVEL=attn_tile DEF=$(BUILD)/attn_tile/final/attn_tile.def $(CHECK) scripts/check_vt_share.tcl
+	LEVEL=attn_array DEF=$(BUILD)/attn_array/final/attn_array.def $(CHECK) scripts/check_vt_share.tcl
 
 # Utilization of each final layout, with and without the spares
 final-utilization: $(BUILD)/attn_tile/reports/9_finish.rpt $(BUILD)/attn_array/reports/9_finish.rpt
