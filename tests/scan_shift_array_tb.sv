@@ -14,6 +14,9 @@ module scan_shift_array_tb;
 
   logic              clk = 1'b0;
   logic              ring_clk = 1'b0;
+  logic              rst_n = 1'b1;
+  logic              ring_rst_n = 1'b1;
+  logic              scan_en = 1'b1;
   logic              run;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
@@ -28,6 +31,7 @@ module scan_shift_array_tb;
   int                top_total;
   int                tile_total [16];
   int                enable_errors;
+  int                reset_writes;
   int                errors;
 
   // ---------------------------------------------------------------------------
@@ -36,7 +40,7 @@ module scan_shift_array_tb;
 
   attn_array dut (
     .clk            (clk),
-    .rst_n          (1'b1),
+    .rst_n          (rst_n),
     .key_valid      (1'b0),
     .key_data       ('0),
     .key_scale      ('0),
@@ -60,7 +64,7 @@ module scan_shift_array_tb;
     .seq_ready      (),
     .seq_done       (),
     .ring_clk       (ring_clk),
-    .ring_rst_n     (1'b1),
+    .ring_rst_n     (ring_rst_n),
     .ring_id        ('0),
     .ring_in_valid  (1'b0),
     .ring_in_write  (1'b0),
@@ -74,7 +78,7 @@ module scan_shift_array_tb;
     .ring_out_id    (),
     .ring_out_addr  (),
     .ring_out_data  (),
-    .scan_en        (1'b1),
+    .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
@@ -132,7 +136,7 @@ module scan_shift_array_tb;
   end
 
   always @(posedge clk) begin
-    if (run && !(&done)) begin
+    if (run && scan_en && !(&done)) begin
       if (dut.\u_query_buf.u_sram.u_ram .ce_in !== 1'b0 || dut.\u_out_buf.u_sram.u_ram .ce_in !== 1'b0) begin
         if (enable_errors < 5) begin
           $display("SRAM chip enable not low during the shift at %0t: query %b, output %b", $time,
@@ -155,6 +159,52 @@ module scan_shift_array_tb;
     run = 1'b1;
     wait (&done);
     #(PERIOD);
+
+    // -------------------------------------------------------------------------
+    // Reset after the shift
+    // -------------------------------------------------------------------------
+
+    // Both resets fall with scan_en, as the integration notes ask, and hold
+    // for 64 clk and 8 ring_clk cycles. Every register starts from shifted
+    // data, and no SRAM write may follow from it.
+    // The last shift leaves the query buffer's write registers in the state
+    // that the write guard must bar: a write in flight, with the pin high in
+    // its history and the guard's own scan registers clear. +guard_off holds
+    // the off-chain register at 0, and must then fail.
+    reset_writes = 0;
+    @(negedge clk);
+    dut.\u_query_buf.writing$_DFFE_PP_ .QN          = 1'b0;
+    dut.\u_query_buf.write_word[0]$_DFFE_PP_ .QN    = 1'b1;
+    dut.\u_query_buf.write_word[1]$_DFFE_PP_ .QN    = 1'b1;
+    dut.\u_query_buf.pin_history[0]$_DFF_P_ .QN     = 1'b0;
+    dut.\u_query_buf.pin_history[1]$_DFF_P_ .QN     = 1'b0;
+    dut.\u_query_buf.pin_history[2]$_DFF_P_ .QN     = 1'b0;
+    dut.\u_query_buf.pin_history[3]$_DFF_P_ .QN     = 1'b0;
+    dut.\u_query_buf.shift_recent[0]$_DFF_P_ .QN    = 1'b1;
+    dut.\u_query_buf.shift_recent[1]$_DFF_P_ .QN    = 1'b1;
+    dut.\u_query_buf.shift_recent[2]$_DFF_P_ .QN    = 1'b1;
+    if ($test$plusargs("guard_off")) begin
+      force dut.\u_query_buf.shift_seen$_DFF_P_ .QN = 1'b1;
+    end
+    scan_en    = 1'b0;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (64) begin
+      @(posedge clk);
+      if (dut.\u_query_buf.u_sram.u_ram .ce_in !== 1'b0 && dut.\u_query_buf.u_sram.u_ram .we_in !== 1'b0 ||
+          dut.\u_out_buf.u_sram.u_ram .ce_in !== 1'b0 && dut.\u_out_buf.u_sram.u_ram .we_in !== 1'b0) begin
+        if (reset_writes < 5) begin
+          $display("SRAM write during the reset after the shift at %0t: query ce %b we %b, output ce %b we %b", $time,
+                   dut.\u_query_buf.u_sram.u_ram .ce_in, dut.\u_query_buf.u_sram.u_ram .we_in,
+                   dut.\u_out_buf.u_sram.u_ram .ce_in, dut.\u_out_buf.u_sram.u_ram .we_in);
+        end
+        reset_writes++;
+      end
+    end
+    @(negedge clk);
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (16) @(posedge clk);
 
     // -------------------------------------------------------------------------
     // Table
@@ -190,19 +240,20 @@ module scan_shift_array_tb;
       end
     end
 
-    // SRAMs untouched by the shift
+    // SRAMs untouched by the shift and the reset after it
     for (int w = 0; w < WORDS; w++) begin
       if (dut.\u_query_buf.u_sram.u_ram .memory[w] !== query_words[w]) begin
-        $display("query SRAM word %0d changed during the shift", w);
+        $display("query SRAM word %0d changed during the shift or the reset after it", w);
         errors++;
       end
       if (dut.\u_out_buf.u_sram.u_ram .memory[w] !== output_words[w]) begin
-        $display("output SRAM word %0d changed during the shift", w);
+        $display("output SRAM word %0d changed during the shift or the reset after it", w);
         errors++;
       end
     end
     $display("SRAM chip enables high during the shift: %0d edges", enable_errors);
-    errors += enable_errors;
+    $display("SRAM writes during the reset after the shift: %0d edges", reset_writes);
+    errors += enable_errors + reset_writes;
 
     if (errors) begin
       $error("SCAN FAIL: %0d errors", errors);
