@@ -19,6 +19,22 @@ set_wire_rc -clock -layer $clock_wire_layer
 # held by case analysis are left out.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# Timing repair may move a critical load onto a port's own net, ahead of its
+# buffer, so the net between each port and its buffer is frozen. Placement's
+# repair may have buffered a port already, and buffer_ports keeps that buffer.
+set frozen_port_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  if {[string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+    incr frozen_port_nets
+  }
+}
+puts "port nets frozen between port and buffer: $frozen_port_nets"
+
 # =============================================================================
 # Tree
 # =============================================================================
