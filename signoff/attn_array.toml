@@ -58,11 +58,18 @@ reason = "flops are swapped for scan flops and stitched by location after the fi
 # -----------------------------------------------------------------------------
 # The snapshot of STATUS, GROUPS and CYCLES runs from clk to ring_clk, and
 # CONTROL from ring_clk to clk, each as a four-phase handshake. Both resets
-# are synchronous and timed on their own clocks, so neither crosses.
+# are synchronous and timed on their own clocks. The ring slice's registered
+# ring_rst_n also resets the clk side of the CONTROL handshake, through a
+# two-flop synchronizer of its own.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.snapshot_req", "u_ring.snapshot_ack", "u_ring.control_req", "u_ring.control_ack"]
 reason = "request and acknowledge of the two handshakes, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.ring_rst"]
+reason = "the ring slice's reset, taken into clk through a two-flop synchronizer for the clk side of the CONTROL handshake"
 
 [[crossing]]
 scheme = "qualified"
@@ -1222,3 +1229,14 @@ sources.VSS = [
 top      = "attn_array_probe_tb"
 files    = ["tests/attn_array_probe_tb.sv"]
 plusargs = ["+test=carry +groups_preset=1fffe +seed=11 +period_ns=1.0", "+test=resets +seed=12 +period_ns=1.0", "+test=snapshot +seed=13 +period_ns=1.0"]
+
+# -----------------------------------------------------------------------------
+# Reset bench
+# -----------------------------------------------------------------------------
+# CONTROL.HOLD written during or just before rst_n, and a query beat accepted
+# up to five cycles before rst_n falls. The bench checks the ports alone, so it
+# runs unchanged on the flattened array of the mutants.
+[[extra_bench]]
+top      = "attn_array_reset_tb"
+files    = ["tests/attn_array_reset_tb.sv"]
+plusargs = ["+test=hold_reset +seed=21 +period_ns=1.0", "+test=beat_reset +seed=22 +period_ns=1.0"]
