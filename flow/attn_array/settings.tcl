@@ -214,6 +214,11 @@ set clock_skew_max       100
 set spare_leaf_reach     20.0
 set spare_leaf_buffer    BUFx6f_ASAP7_75t_L
 
+# Repair after the tree moved a critical load of key_valid onto the port's
+# own net, ahead of its buffer, so the nets between the ports and their
+# buffers are frozen before it.
+set port_nets_frozen     1
+
 # Hold is repaired three times: after the tree on placement wires, after the
 # global route, and on the routed layout as sign-off extracts it (8_hold),
 # each time at the ends that miss the margin alone. The margins come from the

@@ -162,6 +162,10 @@ set clock_skew_max       40
 set spare_leaf_reach     20.0
 set spare_leaf_buffer    BUFx6f_ASAP7_75t_L
 
+# The tile's repair leaves every port behind its buffer (run T17), so its
+# port nets stay free and the layout stays T17's.
+set port_nets_frozen     0
+
 # Hold is repaired three times: after the tree on placement wires, after the
 # global route, and on the routed layout as sign-off extracts it (8_hold),
 # each time at the ends that miss the margin alone. The margins come from the

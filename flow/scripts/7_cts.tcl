@@ -20,12 +20,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Timing repair may move a critical load onto a port's own net, ahead of its
-# buffer, so the net between each port and its buffer is frozen. Placement's
-# repair may have buffered a port already, and buffer_ports keeps that buffer.
+# buffer, where the level's settings freeze the net between each port and its
+# buffer. Placement's repair may have buffered a port already, and
+# buffer_ports keeps that buffer.
 set frozen_port_nets 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+  if {!$port_nets_frozen || $net eq "NULL" || [llength [$net getITerms]] != 1} {
     continue
   }
   if {[string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
