@@ -307,27 +307,40 @@ behave around it.
 =========== ====================== ==============================================
 Reset       Minimum length         Clears
 =========== ====================== ==============================================
-rst_n       64 clk and 6 ring_clk  the clk domain, with the SRAM contents kept
-            cycles
-ring_rst_n  8 ring_clk cycles      the ring slice's writable registers and any
+rst_n       64 clk and 6 ring_clk  the clk domain, with the SRAM contents and
+            cycles                 HOLD kept
+ring_rst_n  8 ring_clk cycles      the ring slice's writable registers, the clk
+                                   side of its CONTROL handshake and any
                                    message in it
 =========== ====================== ==============================================
 
 The block enters scan shift when scan_en is raised, with both clocks at a
-period of 10 ns or more. Every scan enable and the test enable of every clock
-gate follow scan_en, and both SRAMs are held disabled while it is high, so a
-shift writes neither SRAM. After a shift every register holds shifted data.
-rst_n must therefore be low from the cycle in which scan_en falls, for at
-least 64 clk cycles and 6 ring_clk cycles, and ring_rst_n for at least 8
-ring_clk cycles, before any transfer. The SRAMs stay disabled while the rst_n
-pin is low, so the query slots loaded before the shift survive it. A review
-run of the testbench on the routed netlist of A15 (release 1.0) showed this,
-and it was not simulated again on 2.0.
+period of 10 ns or more. scan_en rises only when no query beat has been
+accepted in the four cycles before, since the shift would cut off the
+beat's writes. Every scan enable and the test enable of every clock gate
+follow scan_en, and both SRAMs are held disabled while it is high, so a
+shift writes neither SRAM. After a shift every register on a chain holds
+shifted data. rst_n and ring_rst_n must therefore both be low from the cycle
+in which scan_en falls, rst_n for at least 64 clk cycles and 6 ring_clk
+cycles and ring_rst_n for at least 8 ring_clk cycles, before any transfer.
+The SRAMs stay disabled while the rst_n pin is low, except for the remaining
+words of a query beat accepted with the pin high (the Attention Array
+Interface, section 5). The register that permits those words holds shifted
+data after a shift, and ``u_query_buf.shift_seen`` bars them for the four
+cycles after scan_en falls, until the permit holds the pin's low. So the
+query slots loaded before the shift survive it. The scan shift check
+(``make scan-shift``) simulates this on the routed netlists: after a pattern
+through every chain it drops scan_en with both resets, with the query
+buffer's write registers in the state that the guard must bar, and no SRAM
+write follows.
 
 The 37 scan chains are listed in the following table, with their lengths and
 polarity from the scan shift check of T17 with A35. Each scan flop's only
 output is QN, so a chain with an odd count of flops inverts. No chain mixes
-clocks, and the spare flops are on no chain (section 9).
+clocks, and the spare flops are on no chain (section 9). Of the design's own
+flops, ``u_query_buf.shift_seen`` alone is a plain flip-flop on no chain,
+because it must take scan_en during the shift itself to bar the query
+SRAM's writes after it.
 
 ========== =============================== ========= ============================ ============
 Chains     Ports                           Clock     Flip-flops                   Inverting
@@ -365,12 +378,13 @@ the clk domain is a four-phase handshake inside the block.
 =====================================
 
 Every path between clk and ring_clk inside the block is a four-phase handshake
-through a two-flop synchronizer, constrained to one core period (1,000 ps) with
-clock latency ignored and no hold check. The timing models leave these
-exceptions out, as the log of each model's extraction notes. Where integration
-times a path between the two clocks through the block's pins, it must apply
-the same exceptions in its own constraints, as the crossing section of the
-functional constraints does:
+through a two-flop synchronizer, or the ring slice's reset, which reaches clk
+through a two-flop synchronizer alone. These paths are constrained to one core
+period (1,000 ps) with clock latency ignored and no hold check. The timing
+models leave these exceptions out, as the log of each model's extraction
+notes. Where integration times a path between the two clocks through the
+block's pins, it must apply the same exceptions in its own constraints, as
+the crossing section of the functional constraints does:
 
 - set_max_delay 1000 -ignore_clock_latency from clk to ring_clk, and from
   ring_clk to clk

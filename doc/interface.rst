@@ -16,7 +16,7 @@ of a key or value row is ``key_data[8e+7:8e]``.
 ============== ===== ======= ======== ==================================================
 Port           Dir   Width   Clock    Function
 ============== ===== ======= ======== ==================================================
-clk            in    1                core clock, 850 MHz
+clk            in    1                core clock, 1 GHz
 rst_n          in    1       clk      synchronous reset, active low
 key_valid      in    1       clk      key row offered
 key_data       in    512     clk      64 E4M3 key elements
@@ -77,8 +77,9 @@ takes its queries from slot ``seq_slot`` and consumes exactly
 ``seq_keys + 1`` key rows and as many value rows. ``seq_ready`` is low from
 the cycle after an accepted start and rises again in the cycle of the group's
 ``seq_done`` pulse. It is also low while the ring register CONTROL.HOLD is
-set, and during and after reset as section 5 gives. A ``seq_start`` that is not accepted
-has no effect, and a source keeps it high until accepted.
+in effect in the clk domain (section 4), and during and after reset as
+section 5 gives. In every other cycle ``seq_ready`` is high. A ``seq_start`` that is
+not accepted has no effect, and a source keeps it high until accepted.
 
 2.3 Query load
 --------------
@@ -109,8 +110,10 @@ Key rows are accepted only while a group is in its streaming phase, after its
 fill has reached every PE, until ``seq_keys + 1`` rows have been taken, and
 only while the p FIFO can take every key in flight. Value rows are accepted
 while the p FIFO holds an entry and until ``seq_keys + 1`` rows have been
-taken. Key row i and value row i of a group belong together. Rows offered
-outside these windows wait.
+taken. Key row i and value row i of a group belong together. ``key_ready``
+stays low while 24 keys lead their values, so a source must not hold back
+value row i until key rows beyond i + 23 are taken. Rows offered outside
+these windows wait.
 
 2.5 Output stream
 -----------------
@@ -129,6 +132,12 @@ Bits of lane Field
 62:58        zero
 63           NaN flag of the row (section 2.8 of the plan)
 ============ =================================================
+
+With ``out_ready`` high, the data beats of a group follow each other seven
+cycles apart at best, and the statistics beat follows the last data beat two
+cycles later. The drain of the next group writes the output SRAM for 128
+cycles, in which the reads of a beat wait (section 3), so ``out_valid`` can
+stay low for up to 134 cycles between two beats of a group.
 
 3 Shared Resources
 ==================
@@ -167,25 +176,32 @@ register changes nothing. Every other message passes unchanged.
 ============ ======== ======== ======= ====================================================
 Address      Name     Access   Reset   Function
 ============ ======== ======== ======= ====================================================
-0            CONTROL  RW       0       bit 0 HOLD: seq_ready is held low while set
-1            STATUS   RO       0       bit 0 BUSY, bit 1 OUT_PENDING, bit 2 HELD (from
-                                       release 1.1, section 4.1), bit 3 STALL (from release
-                                       1.4, section 4.2), bits 7:4 NaN flags of the last
-                                       group's rows
+0            CONTROL  RW       0       bit 0 HOLD: seq_ready is held low while set, bits
+                                       31:1 read zero
+1            STATUS   RO       0       bit 0 BUSY, from the cycle after an accepted start
+                                       to the cycle before its seq_done, bit 1
+                                       OUT_PENDING, bit 2 HELD (from release 1.1, section
+                                       4.1), bit 3 STALL (from release 1.4, section 4.2),
+                                       bit 4 + r NaN flag of row r of the last group done,
+                                       bits 31:8 read zero
 2            GROUPS   RO       0       groups done since rst_n, wraps at 2^32
-3            CYCLES   RO       0       cycles from the last group's start to its done
+3            CYCLES   RO       0       the cycle of seq_done less the cycle of the
+                                       accepted start, for the last group done
 4            SCRATCH  RW       0       no effect on the array
 ============ ======== ======== ======= ====================================================
 
 STATUS, GROUPS and CYCLES live in the clk domain and reach the ring slice as a
-snapshot through a four-phase handshake, renewed about every eight ring_clk
-cycles, so a read returns a value at most about 160 ns old. The three
-registers of one snapshot are copied together, so reads of them in any order
-return values of one snapshot or of later ones, and a read never returns an
-older snapshot than an earlier read did. At the end of a group OUT_PENDING
-rises one cycle before BUSY falls, so one snapshot may show both bits set. CONTROL crosses
-the other way in the same manner and takes effect in the clk domain within
-about 160 ns of its write.
+snapshot through a four-phase handshake, renewed at least every 6 ring_clk
+cycles plus 6 clk cycles. Outside the resets, a read returns the values that
+the registers held at a clk edge at most 9 ring_clk cycles plus 6 clk cycles
+before the ring_clk edge that answers it, which is 96 ns with the clocks of
+section 1. The three registers of one snapshot are copied together, so reads
+of them in any order return values of one snapshot or of later ones, and a
+read never returns an older snapshot than an earlier read did. At the end of
+a group OUT_PENDING rises one cycle before BUSY falls, so one snapshot may
+show both bits set. CONTROL crosses the other way in the same manner. A write takes effect in the
+clk domain at most 6 ring_clk cycles plus 9 clk cycles after the ring_clk edge
+that answers it, and ``seq_ready`` follows one clk cycle later.
 
 4.1 STATUS.HELD
 ---------------
@@ -198,27 +214,30 @@ ring_rst_n, takes effect. OUT_PENDING stays a bit of its own: output beats of
 the last group may still wait while HELD reads 1.
 
 Definition. In the clk domain the snapshot of STATUS takes, beside BUSY, the
-condition ``hold & ~busy & ~seq_ready``: HOLD has reached the sequencer, no
-group runs, and ``seq_ready`` is low. ``seq_ready`` is a flip-flop whose next
-value is low while HOLD is in effect, so once it reads low under HOLD no start
-can be accepted until HOLD clears in the clk domain. A read of STATUS returns
-HELD = 1 only when all of the following hold at the ring slice:
+condition ``hold & hold_after_reset & ~busy & ~seq_ready``: HOLD has reached
+the sequencer, no group runs, and ``seq_ready`` is low. ``hold_after_reset``
+is ``hold`` one cycle later and is 0 in the first cycle after the spine's
+reset, so the first snapshot after rst_n shows the reset value of STATUS.
+``seq_ready`` is a flip-flop whose next value is low while HOLD is in effect,
+so once it reads low under HOLD no start can be accepted until HOLD clears in
+the clk domain. A read of STATUS returns HELD = 1 only when all of the
+following hold at the ring slice:
 
 * CONTROL.HOLD reads 1;
 * the STATUS copy has the condition above at 1;
 * that copy comes from a snapshot that the clk domain loaded after it had
   taken the present value of CONTROL.HOLD.
 
-The last point is tracked in the ring slice by three flags that every write
-to CONTROL and ring_rst_n clear, together with the copy of HELD: the next
-control transfer loads the present HOLD, the clk side takes it and
-acknowledges, and then two snapshots are copied. The first may have been
-loaded before the acknowledge, so it copies HELD as 0. The second, and every
-later one, was loaded after the clk side saw the first one's acknowledge, so
-after HOLD had reached the sequencer, and copies HELD as loaded. A STATUS copy
-from before a write is never read as HELD = 1 after it, also when HOLD is
-cleared and set again before the copy is renewed. In the same read HELD = 1
-comes with BUSY = 0.
+The last point is tracked in the ring slice by three flags that only a write
+to CONTROL and ring_rst_n clear, together with the copy of HELD, and that
+rst_n leaves as they are: the next control transfer loads the present HOLD,
+the clk side takes it and acknowledges, and then two snapshots are copied.
+The first may have been loaded before the acknowledge, so it copies HELD as
+0. The second, and every later one, was loaded after the clk side saw the
+first one's acknowledge, so after HOLD had reached the sequencer, and copies
+HELD as loaded. A STATUS copy from before a write is never read as HELD = 1
+after it, also when HOLD is cleared and set again before the copy is
+renewed. In the same read HELD = 1 comes with BUSY = 0.
 
 Latency. Counted from the ring_clk edge at which the write of
 CONTROL.HOLD = 1 is answered, with the clocks of section 1 and while HOLD
@@ -228,7 +247,7 @@ stays set:
 Case                                  HELD reads 1 from
 ===================================== =============================================
 no group running                      at most 22 ring_clk cycles plus 22 clk cycles
-                                      after the write (about 250 ns)
+                                      after the write (242 ns)
 a group running when HOLD reaches     at most the later of the bound above and 10
 the sequencer, also one accepted      ring_clk cycles plus 7 clk cycles after that
 after the write or in the race below  group's ``seq_done``
@@ -242,7 +261,8 @@ running; it reads 1 after that group's ``seq_done`` as the table gives.
 
 While HOLD is clear. The write that clears CONTROL.HOLD also clears the
 copy of HELD, so HELD reads 0 in every read answered after it, although the
-clk domain takes the clear up to about 160 ns later.
+clk domain takes the clear up to 6 ring_clk cycles plus 9 clk cycles later
+(section 4).
 
 Resets. With HOLD set:
 
@@ -252,19 +272,24 @@ Reset                       HELD
 rst_n alone                 During the reset, STATUS keeps its last snapshot, or takes
                             one loaded in the first two cycles of rst_n low. A HELD = 1
                             read during the reset is true: no start is accepted while
-                            rst_n is low, the reset clears HOLD in the clk domain, and the
-                            first control transfer after the reset sets it again four clk
-                            cycles after rst_n is sampled high, before ``seq_ready`` can
-                            rise in the eighth. The first snapshot after the reset is
-                            loaded before HOLD is back and reads HELD = 0; HELD then
-                            reads 1 again at most 10 ring_clk cycles plus 10 clk cycles
-                            after rst_n is sampled high.
+                            rst_n is low, and rst_n alone keeps HOLD in the clk domain.
+                            Control transfers go on during the reset, and a HOLD = 1
+                            written at least 6 ring_clk cycles plus 3 clk cycles before
+                            rst_n is sampled high keeps ``seq_ready`` low after it. The
+                            first snapshot after the reset shows the reset value of
+                            STATUS (HELD = 0). HELD then reads 1 at most 10 ring_clk
+                            cycles plus 8 clk cycles after rst_n is sampled high. This
+                            bound holds for a HOLD written at least 8 ring_clk cycles
+                            plus 7 clk cycles before rst_n is sampled high, also while
+                            rst_n is low. After a later write, HELD reads 1 within the
+                            bounds of the latency table, counted from the write.
 ring_rst_n alone            CONTROL.HOLD and the STATUS copy clear, so HELD reads 0 from
                             the first message answered after the reset. The clk domain
                             takes HOLD = 0 after the next transfer and accepts starts
                             again. Firmware sets HOLD again and polls as after any write.
-both                        As ring_rst_n alone: HELD reads 0 and the clk domain starts
-                            with HOLD clear.
+both                        As ring_rst_n alone, and HOLD clears in the clk domain while
+                            both resets are active, so the clk domain starts with HOLD
+                            clear, also after power-up and after a scan shift.
 =========================== ==========================================================
 
 A ring message in the first ring_clk cycle after ring_rst_n rises is dropped
@@ -303,10 +328,10 @@ is 0 after rst_n.
 
 A snapshot loaded at edge n takes the flag's value in cycle n, as it takes
 BUSY. A read of STATUS returns STALL and BUSY of one snapshot, with the age
-of section 4: at most about 160 ns old with the clocks of section 1. No
-snapshot loads while the sequencer is in reset, so during rst_n a read
-returns the last snapshot before it (section 4.1), and the first copy after
-ring_rst_n may be older than 160 ns.
+of section 4 (at most 96 ns with the clocks of section 1). No snapshot loads
+while the sequencer is in reset, so during rst_n a read returns the last
+snapshot before it (section 4.1), and the first copy after ring_rst_n may be
+older than that.
 
 Edge cases. The cases at the edges of the definition read as follows.
 
@@ -350,21 +375,27 @@ Reset       Minimum length    Effect
 =========== ================= =================================================================
 rst_n       64 clk cycles and abandons the group in progress and any unsent output, empties the
             6 ring_clk cycles p FIFO, restarts every slot's beat counter and clears its scale;
-                              the SRAM contents are kept; the ring slice keeps its registers,
-                              and its STATUS, GROUPS and CYCLES show the reset values after the
-                              next snapshot
-ring_rst_n  8 ring_clk cycles clears CONTROL and SCRATCH, drops any message in the slice; the clk
+                              the SRAM contents are kept; the ring slice keeps its registers
+                              and HOLD stays in effect in the clk domain, and STATUS, GROUPS
+                              and CYCLES show the reset values after the next snapshot
+ring_rst_n  8 ring_clk cycles clears CONTROL, SCRATCH and the copies of STATUS, GROUPS and
+                              CYCLES, which read 0 until the next snapshot, where the order of
+                              snapshots starts again; drops any message in the slice; the clk
                               domain keeps running and sees HOLD clear after the next transfer
 =========== ================= =================================================================
 
-rst_n reaches the farthest register through a pipeline of four registers,
-and its clk-side handshake logic must stay in reset until the ring side has
-answered a request in flight and raised the next control request, which
-takes up to five ring_clk cycles and two clk cycles. With the clocks of
-section 1, 64 clk cycles (75 ns) cover the 6 ring_clk cycles (60 ns); a
-slower ring_clk needs the longer reset, or HOLD may reach the sequencer
-after ``seq_ready`` rises. ring_rst_n needs two ring_clk cycles for its own
-register and one more for the clk-side handshake to settle.
+rst_n reaches the farthest register through a pipeline of four registers.
+It also resets the clk side of the STATUS snapshot handshake, whose request
+falls two clk cycles after rst_n is first sampled low. The ring side may still
+copy the snapshot at the next two ring_clk edges and drops its acknowledge by
+the third. The clk side must stay in reset until then, or it could load a new
+snapshot under a copy in flight, or take the old acknowledge for its next
+request. The 6 ring_clk cycles cover these three with margin. With the clocks
+of section 1, 64 clk cycles (64 ns) cover the 6 ring_clk cycles (60 ns), and
+a slower ring_clk needs the longer reset. The CONTROL handshake is not reset
+by rst_n. ring_rst_n needs two ring_clk cycles for its own register and one
+more for the clk side of the CONTROL handshake, which takes it through a
+two-flop synchronizer.
 
 No port accepts a transfer while the logic behind it is in reset. The ready
 outputs (key_ready, value_ready, query_ready, seq_ready), out_valid and
@@ -373,8 +404,10 @@ through one gate). They are low from
 the second cycle in which rst_n is low until the eighth cycle in which it is
 sampled high, inclusive. A transfer made in the first cycle of rst_n low
 completes at the port and is then discarded by the reset, which reaches the
-logic behind the port one cycle later. ring_rst_n is registered at its pin
-in the same way, so a message that arrives in the first ring_clk cycle of
-ring_rst_n low is still forwarded. ``ring_out_valid`` is low from the second
-cycle of ring_rst_n low through the first cycle after it, and messages that
-arrive in those cycles are dropped.
+logic behind the port one cycle later. A query beat accepted before that
+cycle is written in full. ring_rst_n is registered at its pin in the same
+way, so a message that arrives in the first ring_clk cycle of ring_rst_n low
+is still answered and forwarded as usual. Messages that arrive from the
+second cycle of ring_rst_n low through the first cycle after it are dropped,
+and ``ring_out_valid`` is low from the third cycle of ring_rst_n low through
+the second cycle after it.

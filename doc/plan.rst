@@ -11,7 +11,7 @@ Online-Softmax Attention Array (attn_array)
 
 The attention array computes one online-softmax attention pass for a group
 of four queries against a stream of keys and values. It is one block of an
-FP8 training core, runs at 850 MHz (1.176 ns) on ASAP7 and is delivered as a
+FP8 training core, runs at 1 GHz (1.0 ns) on ASAP7 and is delivered as a
 hard macro. It holds 256 processing elements (PEs) in sixteen instances of one
 hardened tile (``attn_tile``), with a control spine and two 256 x 64 SRAMs at
 the top level (``attn_array``).
@@ -326,10 +326,22 @@ Both SRAMs are the kit's fakeram_256x64 (single port, 64-bit word) behind
 is an estimate. ``ce_in`` is held low while ``scan_en`` is high, so a scan
 shift writes nothing, and while the ``rst_n`` pin is low, so that the shifted
 contents of the registers cannot write a slot in the edges before the
-internal reset reaches them (a reset from the cycle in which ``scan_en``
-falls keeps every query slot). The first whole sign-off of the routed top
+internal reset reaches them. The first whole sign-off of the routed top
 (run A12) showed that write in gate-level simulation, where the chains
 scramble every register.
+
+The query SRAM makes one exception, so that a query beat accepted with the
+pin high is written in full although the pin falls during its four writes.
+The query buffer keeps the pin as sampled at the last four edges
+(``pin_history``), and word w of a beat is written while the pin is low if
+the pin was high w + 1 edges before, at the edge that accepted the beat. The
+internal reset stops these writes only once the pin has been low for four
+edges. After a scan shift ``pin_history`` holds shifted data. ``shift_seen``
+is therefore a plain flip-flop on no scan chain, which takes ``scan_en``
+during the shift itself, and with the three registers after it
+(``shift_recent``) it bars these writes for the four cycles after ``scan_en``
+falls, until ``pin_history`` holds the pin's low. A reset from the cycle in
+which ``scan_en`` falls therefore keeps every query slot.
 
 ========= =================== ======================================== ===================================
 SRAM      Place               Contents                                 Conflict rule
@@ -352,22 +364,29 @@ starting with half 0 after reset.
 ============ ========= ============ ============ ===============================
 Clock        Port      Functional   Scan shift   Domain
 ============ ========= ============ ============ ===============================
-clk          clk       1.176 ns     10 ns        array, spine, both SRAMs
+clk          clk       1.0 ns       10 ns        array, spine, both SRAMs
 ring_clk     ring_clk  10 ns        10 ns        ring slice
 ============ ========= ============ ============ ===============================
 
 The two clocks are asynchronous. Every crossing is a four-phase handshake
 whose request and acknowledge pass through ``attn_sync`` (two flip-flops),
 with the data register held stable, and not reset, from request to
-acknowledge. Each crossing carries set_max_delay of one core period with the
-hold check removed.
+acknowledge. The ring slice's reset also reaches clk, through ``attn_sync``
+alone. Each crossing carries set_max_delay of one core period with the hold
+check removed.
 
 Both resets are synchronous and active low. rst_n is registered at the pin
 and pipelined into the spine and the tiles; ring_rst_n is registered at the
-pin in the ring slice. rst_n forces every clock gate open, so the reset
-reaches every gated register. The modes are ``func`` and ``shift``. Every
-flip-flop is a scan flip-flop; ``scan_en`` drives every scan enable and the
-test enable of every clock gate.
+pin in the ring slice. The clk side of the CONTROL handshake belongs to the
+ring slice and takes ring_rst_n through a two-flop synchronizer
+(``u_ring.u_ring_rst_sync``), not rst_n, so control transfers go on while
+rst_n alone is low. The clk-domain copy of HOLD clears only while both
+resets are active, which gives it a defined value after power-up and after a
+scan shift, and rst_n alone keeps it. rst_n forces every clock gate open, so
+the reset reaches every gated register. The modes are ``func`` and
+``shift``. Every flip-flop but ``shift_seen`` (section 4) is a scan
+flip-flop; ``scan_en`` drives every scan enable and the test enable of every
+clock gate.
 
 6 Size
 ======
@@ -634,7 +653,7 @@ T6 (runs/tile_outline.rst).
 
 The tile is timed alone, so each hop between tiles is split between the tile
 that launches it and the tile that captures it. A hop has one core period less
-the setup uncertainty (1,176 - 35 = 1,141 ps). Budgets count from the mean
+the setup uncertainty (1,000 - 35 = 965 ps). Budgets count from the mean
 clock arrival at the registers of the tile, and the offset of a port register
 from that mean therefore lies inside the share of its tile. The budgets of the
 functional mode are listed in the following table.
@@ -642,30 +661,30 @@ functional mode are listed in the following table.
 ==================================================== ========= ======== ================
 Ports                                                Direction Delay    Left in the tile
 ==================================================== ========= ======== ================
-key_in, key_in_valid, value_in, value_in_valid       in        600 ps   541 ps
-bcast_in, rst_n, scan_en, scan_in                    in        600 ps   541 ps
-key_out, key_out_valid, value_out, value_out_valid   out       600 ps   541 ps
-bcast_out, scan_out                                  out       600 ps   541 ps
-score_in                                             in        200 ps   941 ps
-score_out, score_out_valid                           out       950 ps   191 ps
+key_in, key_in_valid, value_in, value_in_valid       in        500 ps   465 ps
+bcast_in, rst_n, scan_en, scan_in                    in        500 ps   465 ps
+key_out, key_out_valid, value_out, value_out_valid   out       500 ps   465 ps
+bcast_out, scan_out                                  out       500 ps   465 ps
+score_in                                             in        200 ps   765 ps
+score_out, score_out_valid                           out       800 ps   165 ps
 ==================================================== ========= ======== ================
 
 A key, value or broadcast hop runs from a register at one edge, across the tile
 (about 73 um) and a channel, into the register at the neighbour's pin. The
-launching tile keeps 541 ps for the clock-to-output time and the wire across
+launching tile keeps 465 ps for the clock-to-output time and the wire across
 the tile, and the capturing tile needs only the setup of its pin register.
-The two shares add up to 1,082 ps and leave 59 ps for the channel, which is
+The two shares add up to 930 ps and leave 35 ps for the channel, which is
 4 um on the broadcast path and 8 um on the hop from the north row to the
 south row.
 
 The score hop carries its logic on the capturing side. Because score_out
-leaves a register at the pin, 191 ps covers its clock-to-output time and the
-output buffer, and the neighbour gets 941 ps from score_in through its row adder into
-its score_out register. The shares add up to 1,132 ps and leave 9 ps for the
+leaves a register at the pin, 165 ps covers its clock-to-output time and the
+output buffer, and the neighbour gets 765 ps from score_in through its row adder into
+its score_out register. The shares add up to 930 ps and leave 35 ps for the
 4 um channel. The drain uses the same ports and budgets.
 
 rst_n reaches all sixteen tiles from the register at the pin. At the top that
-wire runs up to about 300 um to the outer tiles, within the 600 ps that the
+wire runs up to about 300 um to the outer tiles, within the 500 ps that the
 tile leaves outside. In the shift mode each tile port has 4.0 ns in and out.
 
 Hold across a hop depends on the clock of the neighbour, which a run of the
@@ -693,7 +712,7 @@ those on the port paths of the top are then clocked with the tile flops.
 
 Insertion delay must be at most 595 ps and skew within 100 ps at the slow and
 fast corners, measured flat from the clk pin to each flip-flop and SRAM clock
-pin. At both levels the registers on port paths must lie within 59 ps (5% of
+pin. At both levels the registers on port paths must lie within 50 ps (5% of
 the period) of the mean arrival. The budget at the slow corner is split as
 follows.
 
@@ -772,7 +791,8 @@ table.
 Chains    Ports                            Clock     Contents
 ========= ================================ ========= ==========================================
 0 to 31   scan_in[31:0], scan_out[31:0]    clk       two for each tile, tile t on 2t and 2t + 1
-32 to 35  scan_in[35:32], scan_out[35:32]  clk       the top-level registers on clk
+32 to 35  scan_in[35:32], scan_out[35:32]  clk       the top-level registers on clk but
+                                                     ``shift_seen`` (section 4)
 36        scan_in[36], scan_out[36]        ring_clk  the ring slice
 ========= ================================ ========= ==========================================
 
