@@ -147,6 +147,7 @@ BENCH_RTL     ?= $(CHECK_RTL)
 BENCH_DIR      = $(CHECKS_DIR)/bench_$(BENCH_PERIOD)
 BENCH_MAIN     = model/attn_model_pkg.sv tb/attn_array_tb.sv
 BENCH_PROBE    = tests/attn_array_probe_tb.sv
+BENCH_RESET    = tests/attn_array_reset_tb.sv
 
 # First entry of a run list whose test is $(2), without its period
 bench_args = $(shell grep -o '"+test=$(2) [^"]*"' $(1) | head -1 | tr -d '"' | sed 's/ *+period_ns=[^ ]*//g')
@@ -159,15 +160,16 @@ bench_run = { test -n '$(3)' || { echo "FAIL $(4): no plusargs found"; false; };
     test $$status -eq 0 && grep -qx 'BENCH PASS' $(BENCH_DIR)/$(4).log && ! grep -qx 'BENCH FAIL' $(BENCH_DIR)/$(4).log; }
 
 bench-850:
-	$(call need,$(BENCH_RTL) $(SRAM_MODEL) tests/seq_cells.sv $(BENCH_MAIN) $(BENCH_PROBE))
+	$(call need,$(BENCH_RTL) $(SRAM_MODEL) tests/seq_cells.sv $(BENCH_MAIN) $(BENCH_PROBE) $(BENCH_RESET))
 	@mkdir -p $(BENCH_DIR)
 	@failed=0; \
 	  $(call bench_run,attn_array_tb,$(BENCH_MAIN),$(call bench_args,designs/attn_array.json,ring$(comma)stall),ring) || failed=$$((failed + 1)); \
 	  $(call bench_run,attn_array_tb,$(BENCH_MAIN),$(call bench_args,designs/attn_array.json,held),held) || failed=$$((failed + 1)); \
 	  $(call bench_run,attn_array_tb,$(BENCH_MAIN),$(call bench_args,designs/attn_array.json,held_resets$(comma)stall_resets),held_resets) || failed=$$((failed + 1)); \
 	  $(call bench_run,attn_array_probe_tb,$(BENCH_PROBE),$(call bench_args,signoff/attn_array.toml,snapshot),probe_snapshot) || failed=$$((failed + 1)); \
-	  test $$failed -eq 0 || { echo "FAIL $$failed of 4 runs at $(BENCH_PERIOD) ns, logs in $(BENCH_DIR)"; exit 1; }
-	@echo "BENCH-850 PASS: 4 of 4 runs at $(BENCH_PERIOD) ns"
+	  $(call bench_run,attn_array_reset_tb,$(BENCH_RESET),$(call bench_args,signoff/attn_array.toml,hold_reset),reset_hold) || failed=$$((failed + 1)); \
+	  test $$failed -eq 0 || { echo "FAIL $$failed of 5 runs at $(BENCH_PERIOD) ns, logs in $(BENCH_DIR)"; exit 1; }
+	@echo "BENCH-850 PASS: 5 of 5 runs at $(BENCH_PERIOD) ns"
 
 # -----------------------------------------------------------------------------
 # Flat timing and clock tree, one session a corner
