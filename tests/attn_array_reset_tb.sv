@@ -112,6 +112,7 @@ module attn_array_reset_tb;
 
   localparam int          RESET_CYCLES      = 64;
   localparam int          RING_RESET_CYCLES = 8;
+  localparam int          BOTH_RING_CYCLES  = 30;
   localparam int          HOLD_RESET_CYCLES = 500;
   localparam int          READY_QUIET       = 8;
   localparam int          HELD_CYCLES       = 400;
@@ -581,6 +582,53 @@ module attn_array_reset_tb;
     groups_completed++;
   endtask
 
+  // HOLD = 1 in effect, then both resets fall together and ring_rst_n stays
+  // low well past the release of rst_n. HOLD clears in the clk domain while
+  // both are low, so seq_ready rises in the ninth cycle sampled high with no
+  // control transfer since, and the start is accepted under ring_rst_n.
+  int both_checked = 0;
+
+  task automatic hold_both_case();
+    int    starts_before;
+    int    done_before;
+    beat_t beats [BEATS];
+
+    if (control_value != 1'b1)
+      ring_write(ADDR_CONTROL, 32'd1);
+    #(HOLD_STEADY_NS);
+    new_rows();
+    starts_before = start_count;
+    done_before   = done_pulses;
+    fork
+      begin
+        wait (rst_n === 1'b0);
+        ring_rst_n = 1'b0;
+        repeat (BOTH_RING_CYCLES) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join_none
+    reset_with_start(RESET_CYCLES);
+    repeat (READY_QUIET) @(posedge clk);
+    @(posedge clk);
+    if (ring_rst_n !== 1'b0)
+      fail("both resets: ring_rst_n rose before the ninth cycle after rst_n");
+    if (seq_ready !== 1'b1)
+      fail($sformatf("both resets with HOLD set: seq_ready %b in the ninth cycle sampled high, expected 1", seq_ready));
+    while (start_count == starts_before && ring_rst_n === 1'b0)
+      @(negedge clk);
+    if (start_count == starts_before) begin
+      fail("both resets with HOLD set: no start accepted while ring_rst_n was low");
+      wait (start_count != starts_before);
+    end
+    wait (ring_rst_n === 1'b1);
+    control_value = 1'b0;
+    control_time  = $realtime;
+    stream_group(done_before);
+    take_beats(beats, "both resets");
+    both_checked++;
+    $display("HOLD case both resets: start accepted %.1f ns after the release of rst_n", start_time - reset_high_time);
+  endtask
+
   task automatic test_hold_reset();
     int cases = 0;
     reset_both();
@@ -596,13 +644,14 @@ module attn_array_reset_tb;
       hold_case(1'b0, 1'b1, 0.0, phase);
       cases += 2;
     end
+    hold_both_case();
 
     $display("SUMMARY test hold_reset seed %0d: writes during rst_n %0d of HOLD = 1 and %0d of HOLD = 0, just before it %0d and %0d, %0d ninth cycles judged, %0d held starts released, %0d groups completed, %0d errors",
              seed, hold_during[1], hold_during[0], hold_before[1], hold_before[0], ninth_checked, held_released,
              groups_completed, errors);
     if (hold_during[1] < 2 || hold_during[0] < 2 || hold_before[1] < SWEEP_PHASES || hold_before[0] < SWEEP_PHASES)
       fail("a write of HOLD during or just before rst_n was not reached");
-    if (ninth_checked < cases || held_released < cases / 2 || groups_completed < cases)
+    if (ninth_checked < cases || held_released < cases / 2 || groups_completed < cases || both_checked != 1)
       fail("not every case reached its checks");
   endtask
 
