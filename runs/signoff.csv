@@ -1,19 +1,19 @@
 name,figure,value
 attn_array,bench_group_cycles,1247
 attn_array,bench_last_beat_cycles,1471
-attn_array,cell_area_um2,7478.69
+attn_array,cell_area_um2,7383.33
 attn_array,core_area_um2,96039.3
 attn_array,die_area_um2,97753.9
-attn_array,excepted_endpoints,404
+attn_array,excepted_endpoints,408
 attn_array,exceptions,10
-attn_array,hold_slack_ns,0.005026
+attn_array,hold_slack_ns,0.004805
 attn_array,max_delays_ns,1
 attn_array,period_ns,1
-attn_array,power_mw,166.901
-attn_array,setup_slack_ns,0.014689
-attn_array,synth_cells,34146
-attn_array,timed_endpoints,51526
-attn_array,wire_length_um,274020
+attn_array,power_mw,166.887
+attn_array,setup_slack_ns,0.033398
+attn_array,synth_cells,34153
+attn_array,timed_endpoints,51566
+attn_array,wire_length_um,270968
 attn_array_eco,bench_group_cycles,1247
 attn_array_eco,bench_last_beat_cycles,1471
 attn_array_eco,cell_area_um2,7315.4
