@@ -17,23 +17,23 @@ ring clock ``ring_clk`` at 100 MHz, which is asynchronous to it, and has two
 modes, functional and scan shift. Signals are routed on M1 to M7, and M8 and
 M9 carry the power mesh and the supply pins.
 
-The block is delivered as release 2.0, the 1 GHz speed grade. It is tile
-run T17 with top run A35, built from the sources with clk at 1.0 ns on the
-outline, pins and floorplan of release 1.4. Release 2.0 replaces release 1.4
-in the same place. Its two abstracts are byte for byte those of 1.4, with
-the same outline, the same 1,767 pins of the top and 515 of the tile, and
-every pin shape on the same layer and at the same place, so no pin moved.
-The port budgets of section 4 are those of 1.4 in ns, and the function at
-the ports is that of 1.4, STATUS.STALL (bit 3) included, which 2.0 carries
-in its sources.
-The clock latency at 1 GHz is given in section 3, and the crossing bound of
-section 7 is now one core period of 1,000 ps. The cells, their places and the
-wiring are new, so every view other than the abstracts is delivered again,
-and scan chains 33 and 34 change length and polarity (section 6). Both levels
-passed sign-off with the release bars on T17 and A35 (runs/release_2.0.rst),
-and the figures in these notes were measured
-on those runs unless a table names another. Section 10 compares the two
-releases.
+The block is delivered as release 2.1 of the 1 GHz speed grade. It is tile
+run T17 with top run A38, built from the sources with clk at 1.0 ns on the
+outline, pins and floorplan of release 1.4. Release 2.1 replaces release 2.0
+in the same place, as 2.0 replaced 1.4. Its two abstracts are byte for byte
+those of 2.0 and 1.4, with the same outline, the same 1,767 pins of the top
+and 515 of the tile, and every pin shape on the same layer and at the same
+place, so no pin moved. The port budgets of section 4 are those of 1.4 in
+ns. Release 2.1 mends two faults at the ports of 2.0: a CONTROL.HOLD written
+during rst_n took effect one transfer after the reset, and a query beat
+accepted one to four cycles before rst_n fell was written in part. The
+function at the ports is otherwise that of 2.0, STATUS.STALL (bit 3)
+included. The tile is T17 of 2.0, unchanged. The top was laid out again, so
+every view of the top but its abstract is delivered again, its four clk
+chains change length (section 6), and one of its registers stays off the
+chains. Both levels passed sign-off with the release bars on T17 and A38
+(runs/release_2.1.rst), and the figures in these notes were measured on
+those runs unless a table names another. Section 10 compares the releases.
 
 Releases 1.0 to 1.4 ran clk at 850 MHz. Release 1.4 was tile run T15 with
 the top E2, which is top run A28 of release 1.3 with ECO 2 made in its metal
@@ -44,7 +44,7 @@ floorplan and constraints of release 1.2 and holds spare cells in the base
 layers of both levels (section 9). Release 1.2 has the function of release
 1.1, with STATUS.HELD (the Attention Array Interface, section 4.1), and a
 layout rebuilt with fewer hold buffers. The abstracts of releases 1.2, 1.3,
-1.4 and 2.0 are identical. Release 1.0 reads STATUS bit 2 as zero, and
+1.4, 2.0 and 2.1 are identical. Release 1.0 reads STATUS bit 2 as zero, and
 releases up to 1.3 read bit 3 as zero. The views of releases 1.0 to 1.4 are
 made at their own commits.
 
@@ -86,7 +86,7 @@ Each timing model is extracted from the routed layout with its parasitics, at
 one corner in a session of its own. It leaves out the port driver of the
 constraints, which would be counted into every arc, and their derates, which
 the level above applies to the model's arcs. The area that a timing model
-states is the area of the cells inside it (55,719.2 um2 for the top on A35
+states is the area of the cells inside it (55,623.8 um2 for the top on A38
 and 2,929.0 um2 for the tile on T17, spares included), not the macro's
 footprint. The footprint is the abstract's outline, 644.22 x 151.74 um
 (97,754 um2) for the top.
@@ -133,19 +133,19 @@ arrivals.
 ======== ======= ========== =========== ========== ==========
 Clock    Corner  Min (ps)   Mean (ps)   Max (ps)   Skew (ps)
 ======== ======= ========== =========== ========== ==========
-clk      SS      348.0      365.3       379.6      31.6
-clk      TT      264.0      278.5       291.0      26.9
-clk      FF      216.9      230.1       240.6      23.7
-ring_clk SS      63.2       64.0        64.7       1.6
-ring_clk TT      45.9       46.7        47.4       1.4
-ring_clk FF      36.5       37.3        38.0       1.5
+clk      SS      351.9      367.0       380.8      28.9
+clk      TT      267.3      280.2       292.4      25.2
+clk      FF      219.7      231.7       242.2      22.5
+ring_clk SS      63.9       64.8        65.8       1.9
+ring_clk TT      46.3       47.3        48.2       1.9
+ring_clk FF      36.6       37.8        38.7       2.0
 ======== ======= ========== =========== ========== ==========
 
 These figures come from the flat clock check (``make clock-tree``, part of
-``make own-checks``) of T17 with A35, and ``make loop-clock-report`` writes
+``make own-checks``) of T17 with A38, and ``make loop-clock-report`` writes
 them with their limits into the datasheet Loop Slack and Clock Insertion
 (section 4). The insertion delay, the latest arrival with the late derate,
-is 409.2 ps for clk at SS against 406.9 ps in release 1.4. The latency at
+is 410.6 ps for clk at SS against 409.2 ps in release 2.0. The latency at
 the SRAM clock pins takes the pin load of the SRAM's typical-only model. The
 spare flops count among the flip-flops, since each hangs on a leaf of the
 tree (section 9).
@@ -153,29 +153,30 @@ tree (section 9).
 The port budgets of section 4 count from the mean clock arrival at the top
 level's own registers. The constraints name as the reference of every port
 delay the register whose arrival lies nearest that mean at the corner of the
-file. The clock check of sign-off on A35 measured the mean and the spread of
+file. The clock check of sign-off on A38 measured the mean and the spread of
 the port registers around it as the following table gives. That check counts
 the top level's registers alone, with the tiles as timing models.
 
 ========= ======= ================== ==================================== ==========
 Clock     Corner  Mean arrival (ps)  Farthest port register from it (ps)  Limit (ps)
 ========= ======= ================== ==================================== ==========
-clk       SS      365.9              10.4                                 50
-clk       TT      280.0              8.9                                  50
-clk       FF      232.1              7.7                                  50
-ring_clk  SS      64.0               0.7                                  500
-ring_clk  TT      46.7               0.7                                  500
-ring_clk  FF      37.3               0.7                                  500
+clk       SS      366.7              8.3                                  50
+clk       TT      281.4              7.6                                  50
+clk       FF      233.7              7.1                                  50
+ring_clk  SS      64.8               1.0                                  500
+ring_clk  TT      47.3               1.0                                  500
+ring_clk  FF      37.8               1.1                                  500
 ========= ======= ================== ==================================== ==========
 
 The flow and the hand-off constraints choose the register at each corner on
 the final extraction, as sign-off does. Many registers lie within a fraction
 of a picosecond of the mean, so two timers may name different registers with
-the same arrival. The registers that the hand-off constraints of 2.0 name
-were not read for these notes (section 11). Sign-off of A35 reads the top's
-worst setup at SS as +14.7 ps, from rst_n to the output SRAM's ce_in, which
+the same arrival. The registers that the hand-off constraints of 2.1 name
+were not read for these notes (section 11). Sign-off of A38 reads the top's
+worst setup at SS as +33.4 ps, from rst_n to the query SRAM's ce_in, which
 counts from the reference and ends at a pin of the typical-only SRAM model
-(section 8). Its worst hold at FF is +5.0 ps, inside the normalizer.
+(section 8). Its worst hold at FF is +4.8 ps, from the normalizer to the
+output SRAM's write data.
 
 The core's shared buffer and writeback unit exchange the key, value, query and
 output streams with the block unretimed. Their registers must therefore be
@@ -266,8 +267,8 @@ Sixteen tiles       124.0        7.75 mW each, the tile's own run (T17)
 Two SRAMs           13.6         estimate, 2.8 mW each from the typical-only
                                  model plus the 4 mW that the specification
                                  sets
-Top level's cells   29.3         run A35
-Block               166.9        run A35
+Top level's cells   29.3         run A38
+Block               166.9        run A38
 =================== ============ ==========================================
 
 The block stays under the limit of 175 mW that holds for the speed grade.
@@ -282,8 +283,8 @@ add, since the tile's grid hangs from the top's.
 Level    VDD         VSS         Limit      Run
 ======== =========== =========== ========== =====================
 Tile     0.253%      0.254%      0.5%       tile sign-off, T17
-Top      1.032%      0.785%      1.5%       top sign-off, A35
-Sum      1.285%      1.039%      2%
+Top      1.035%      0.786%      1.5%       top sign-off, A38
+Sum      1.288%      1.040%      2%
 ======== =========== =========== ========== =====================
 
 The top's drop run feeds each rail from bumps on M9, as the plan (section 10)
@@ -335,7 +336,7 @@ buffer's write registers in the state that the guard must bar, and no SRAM
 write follows.
 
 The 37 scan chains are listed in the following table, with their lengths and
-polarity from the scan shift check of T17 with A35. Each scan flop's only
+polarity from the scan shift check of T17 with A38. Each scan flop's only
 output is QN, so a chain with an odd count of flops inverts. No chain mixes
 clocks, and the spare flops are on no chain (section 9). Of the design's own
 flops, ``u_query_buf.shift_seen`` alone is a plain flip-flop on no chain,
@@ -348,24 +349,20 @@ Chains     Ports                           Clock     Flip-flops                 
 0 to 31    scan_in[31:0], scan_out[31:0]   clk       1,228 on even chains and     odd chains
                                                      1,229 on odd ones, tile t on
                                                      chains 2t and 2t + 1
-32         scan_in[32], scan_out[32]       clk       2,648                        no
-33         scan_in[33], scan_out[33]       clk       2,649 (2,648 up to 1.4)      yes (no up
-                                                                                  to 1.4)
-34         scan_in[34], scan_out[34]       clk       2,648 (2,649 in 1.4)         no (yes in
-                                                                                  1.4)
-35         scan_in[35], scan_out[35]       clk       2,649                        yes
+32 to 35   scan_in[35:32],                 clk       2,651 on each                yes
+           scan_out[35:32]
 36         scan_in[36], scan_out[36]       ring_clk  186, the ring slice (183 in  no
                                                      release 1.0)
 ========== =============================== ========= ============================ ============
 
 The stitch cuts the top level's own clk flops into four chains of equal
-length. At 2.0 they number 10,594 with the sequencer's STALL flop among them,
-which gives chains 33 and 35 the odd flop. In 1.4 the STALL flop was a spare
-flop that ECO 2 joined to chain 34. Each chain now ends at the end of its
-stretch nearer its scan_out pin, which keeps its members and length. The
-stitch follows the placement, which is new at 2.0, so scan patterns must be
-generated from the netlists of 2.0. A pattern through every chain was
-simulated on the routed netlists of T17 and A35 (``make scan-shift``), and
+length. At 2.1 they number 10,604, with ``u_query_buf.shift_seen`` left
+out, so each of chains 32 to 35 holds 2,651 flops and inverts. In 2.0 they
+numbered 10,594, with chains 32 and 34 of 2,648 flops and chains 33 and 35
+of 2,649. Each chain ends at the end of its stretch nearer its scan_out pin.
+The stitch follows the placement, which is new at 2.1, so scan patterns must
+be generated from the netlists of 2.1. A pattern through every chain was
+simulated on the routed netlists of T17 and A38 (``make scan-shift``), and
 neither SRAM's chip enable rose during the shift.
 
 The register ring passes through the block's slice, which registers every
@@ -404,7 +401,7 @@ of the SRAM paths in the views, the SRAM power and the drop near the SRAMs.
 The SRAM has no layout of its own. The merged GDS holds an empty cell of that
 name at each instance, and sign-off took it as a black box in DRC and LVS.
 Integration places the real memory's layout at the instances in the following
-table, from the final DEF of A35 (lower left corner, in um). They are the
+table, from the final DEF of A38 (lower left corner, in um). They are the
 places of release 1.4.
 
 ========================== ==================== ============
@@ -429,14 +426,14 @@ one flop longer. Each level's spare list (instance, kind, cluster, place and
 the net of each input) is written to
 ``build/LEVEL/reports/spares.csv`` by ``make spares``.
 
-The spares of T17 and A35 are given in the following table, from
+The spares of T17 and A38 are given in the following table, from
 ``make spares``.
 
 ========== ======== ============ ============ ============================
 Level      Clusters Cells, ties  Area (um2)   Spare flops
 ========== ======== ============ ============ ============================
 attn_tile  16       400          37.6         16, on clk
-attn_array 46       1,151        108.3        47, of which 1 on ring_clk
+attn_array 47       1,176        110.7        48, of which 1 on ring_clk
 ========== ======== ============ ============ ============================
 
 A metal-only fix keeps the abstract, the pins and the base layers: the
@@ -447,7 +444,7 @@ netlists, parasitics and constraints are delivered again with it. A fix in
 the tile changes all sixteen instances; a fix in one instance is made with
 the top's spares at that instance's pins.
 
-Every spare of both levels is unused in release 2.0, and neither spare list
+Every spare of both levels is unused in release 2.1, and neither spare list
 marks one as used. The logic of ECO 2 (STATUS.STALL) is part of the sources
 and was synthesized and placed with the rest of the sequencer. In release
 1.4, ECO 2 used eleven spares of the top, among them the spare flop that
@@ -457,71 +454,58 @@ A spare flop that lies more than 20 um from every leaf of its clock that no
 clock gate stops has a leaf buffer of its own (BUFx6f). The buffer is placed
 beside the driver of the nearest leaf and takes that driver's input, so the
 flop's clock arrives with the leaf's. Eight spare flops of the top have one,
-those of clusters c38 to c45, and the tile has none. The leaf buffers belong
+those of clusters c39 to c46, and the tile has none. The leaf buffers belong
 to the clock tree and are not spares. The worst clock-pin slew of a spare
-flop at TT is 26.5 ps, against 28.0 ps for the design's own flops (flat clock
-check, T17 with A35).
+flop at TT is 27.8 ps, against 28.1 ps for the design's own flops (flat clock
+check, T17 with A38).
 
-10 Release 1.4 and 2.0
-======================
+10 Releases 2.0 and 2.1
+=======================
 
-Release 2.0 is compared with release 1.4 in the following table. The figures
-of 1.4 come from tile run T15 with top run E2, which keeps the cells and
-places of A28, and those of 2.0 from tile run T17 with top run A35. The last
-column names the check that gave the figures of both.
+Release 2.1 is compared with release 2.0 in the following table. The figures
+of 2.0 come from tile run T17 with top run A35 and those of 2.1 from tile run
+T17 with top run A38. The comparison of 2.0 with 1.4 stands in the record of
+release 2.0 (runs/release_2.0.rst). The last column names the check that
+gave the figures of both.
 
 ================================ ===================== ===================== ====================================
-Figure                           1.4 (T15, E2)         2.0 (T17, A35)        Check
+Figure                           2.0 (T17, A35)        2.1 (T17, A38)        Check
 ================================ ===================== ===================== ====================================
-clk period                       1,176 ps (850 MHz)    1,000 ps (1 GHz)      constraints, sign-off of both levels
-ring_clk period                  10 ns                 10 ns                 constraints
-Crossing bound (section 7)       1,176 ps              1,000 ps              constraints
-Outline, top and tile            644.22 x 151.74 um,   the same              scripts/compare_lef.py
-                                 66.96 x 66.96 um
-Pins, top and tile               1,767 and 515, with   the same, no pin      scripts/compare_lef.py
-                                 1,970 and 539 shapes  moved
-Abstract SHA-256, top            0d8e1c8dc235f540      the same              SHA-256 of the LEF file
-Abstract SHA-256, tile           90be64b67f1f8c55      the same              SHA-256 of the LEF file
-Port budgets (section 4)         in ns                 the same in ns        constraints
-STATUS.STALL                     metal-only ECO 2 on   in the sources        sign-off bench and equivalence
-                                 A28, eleven spares
-Spares in use, top and tile      11 and 0              0 and 0               ``make spares``
-Setup at SS, tile                +70.5 ps              +49.1 ps              tile sign-off
-Setup at SS, top                 +71.3 ps              +14.7 ps              top sign-off
-Setup at SS, flat                +67.8 ps              +13.4 ps              flat timing
-Hold at FF, tile                 +2.5 ps               +2.4 ps               tile sign-off
-Hold at FF, top                  +4.6 ps               +5.0 ps               top sign-off
-Hold at FF, flat                 +3.4 ps               +2.5 ps               flat timing
-Accumulator loop at SS, flat     +154.5 ps             +148.2 ps             flat timing
-Edge unit loops at SS, flat      +200.6 ps             +177.3 ps             flat timing
-Clock insertion at SS, flat      406.9 ps              409.2 ps              flat clock check
-Clock skew at SS, flat           37.6 ps               31.6 ps               flat clock check
-Port register mean, clk, SS      356.4 ps              365.9 ps              top sign-off
-Block power at TT, workload      141.41 mW             166.90 mW             top sign-off
-Tile power at TT, workload       6.50 mW               7.75 mW               tile sign-off
-IR drop, top, VDD and VSS        0.96%, 0.73%          1.032%, 0.785%        top sign-off
-IR drop, tile, VDD and VSS       0.19%, 0.20%          0.253%, 0.254%        tile sign-off
-Hold cells, top and tile         2,746 and 174         2,985 and 205         ``make hold-buffers``
-Hold padding of the top          RVT                   SLVT alone            flow settings of the top
-SLVT share, top and tile,        3.2%, 5.9%            3.6%, 7.9%            floorplan checks (``make checks``)
-placed
-SLVT share, top and tile, final  not recorded          13.2%, 8.5%           scripts/check_vt_share.tcl on the
-                                                                             final DEFs
-Top level's cell area            7,315.4 um2           7,478.7 um2           top sign-off
-Tile cell area                   2,872.7 um2           2,929.0 um2           tile sign-off
-Timing model area, top           54,654.7 um2          55,719.2 um2          slow timing model
-Spare flop leaf buffers, top     none                  8 (BUFx6f)            final DEF
-Chains 33 and 34                 2,648 and 2,649       2,649 and 2,648       scan shift check
-                                 flops                 flops
+clk period                       1,000 ps (1 GHz)      the same              constraints, sign-off of both levels
+Outline, pins and abstracts      those of 1.4          the same, byte for    scripts/compare_lef.py, SHA-256 of
+                                                       byte                  the LEF files
+CONTROL.HOLD written in rst_n    one transfer after    in effect when        reset bench, hold_reset
+                                 the reset             seq_ready may rise
+Query beat accepted 1 to 4       last 1 to 4 words     written whole         reset bench, beat_reset
+cycles before rst_n falls        lost
+Register off the scan chains     none                  shift_seen            scan shift check
+Chains 32 to 35                  2,648, 2,649, 2,648,  2,651 each, all       scan shift check
+                                 2,649 flops           inverting
+Crossings into clk               two handshakes        and the ring slice's  sign-off crossings
+                                                       reset
+Setup at SS, tile                +49.1 ps              +49.1 ps              tile sign-off
+Setup at SS, top                 +14.7 ps              +33.4 ps              top sign-off
+Setup at SS, flat                +13.4 ps              +30.7 ps              flat timing
+Hold at FF, tile                 +2.4 ps               +2.4 ps               tile sign-off
+Hold at FF, top                  +5.0 ps               +4.8 ps               top sign-off
+Hold at FF, flat                 +2.5 ps               +2.5 ps               flat timing
+Accumulator loop at SS, flat     +148.2 ps             +148.2 ps             flat timing
+Edge unit loops at SS, flat      +177.3 ps             +179.8 ps             flat timing
+Clock insertion at SS, flat      409.2 ps              410.6 ps              flat clock check
+Clock skew at SS, flat           31.6 ps               28.9 ps               flat clock check
+Port register mean, clk, SS      365.9 ps              366.7 ps              top sign-off
+Block power at TT, workload      166.90 mW             166.89 mW             top sign-off
+IR drop, top, VDD and VSS        1.032%, 0.785%        1.035%, 0.786%        top sign-off
+Hold cells, top and tile         2,985 and 205         3,102 and 205         ``make hold-buffers``
+SLVT share, top and tile, final  13.2%, 8.5%           13.7%, 8.5%           ``make final-vt-share``
+Top level's cell area            7,478.7 um2           7,383.3 um2           top sign-off
+Timing model area, top           55,719.2 um2          55,623.8 um2          slow timing model
 ================================ ===================== ===================== ====================================
 
 Both levels pass sign-off, with the goals of the speed grade, and every own
-check in these runs. The top's setup margin shrinks most because its port
-budgets stay in ns while the period loses 176 ps. At 1 GHz the top's hold
-repair pads with SLVT cells alone. An SLVT cell's delay at SS is about 1.7
-times its delay at FF, against about 2.0 times for RVT, so the 50 ps of hold
-that each SRAM's ce_in needs at FF costs less setup at SS on the path from
-rst_n, which is the top's worst setup path.
+check in these runs. The top's setup margin grows because the flow now keeps
+each port's net to its buffer, and the top's worst setup path is still the
+one from rst_n to the query SRAM's ce_in.
 
 11 Not Checked
 ==============
@@ -537,12 +521,12 @@ The following was not checked at either level:
 - flat timing of the scan shift mode at SS and TT, and flat setup and hold
   at TT. At FF the shift mode was timed flat once by hand with the shift
   constraints (``SDC=constraints/attn_array.shift.sdc make flat-timing-ff``),
-  which read +2.5 ps of hold on T17 with A35.
+  which read +2.5 ps of hold on T17 with A38.
 - glitch power, since the activity comes from a run without cell delays
 - the real SRAM's timing, power and layout
 - metal density, since no metal fill is inserted
 - antenna rules, which the kit does not have
-- the 189,284 DRC markers of A35 in 14 rules, and the 14,237 of T17 in 11
+- the 189,684 DRC markers of A38 in 15 rules, and the 14,237 of T17 in 11
   rules, that stock blocks of the kit also break, which sign-off does not
   judge
 - STATUS.HELD at clock ratios other than those of the testbench, and with
@@ -550,20 +534,10 @@ The following was not checked at either level:
   four of its runs are repeated with clk at 1,176 ps. The review's cycle
   model, which covered other ratios, is not part of the project.
 - fault coverage of the scan chains, since only shift was simulated
-- the survival of the query slots across a scan shift on 2.0 (section 6)
-- the views of 2.0 in the chip's own context, beyond the read-back of
+- the views of 2.1 in the chip's own context, beyond the read-back of
   ``make handoff-check``, which reads the hand-off from its own files and the
-  kit alone. In the release run of 2.0, in the router's timer, each level in
-  both modes at SS, TT and FF gave the flow's setup and hold over all paths,
-  from the inputs and to the outputs within 1.0 ps with the reference-pin
-  constraints, and no better than the flow by more than 1.0 ps with the
-  numeric ones. In the open timer the numeric constraints read setup and
-  hold over all paths no better than the flow by more than 1.0 ps in both
-  modes of the top and in the tile's functional mode, except the top's hold
-  at SS and TT, which read up to 2.1 ps better than the flow and equal to
-  sign-off's within 0.01 ps: the open timer and sign-off give an AO32x1 SLVT
-  on the top's worst hold path at SS a longer min arc than the flow. The
-  tile's shift mode is shown and not judged there, since that timer leaves
-  the registers behind the clock gates untimed (section 2). The top's
-  abstract and three timing views link in a wrapper with all 1,765 signal
-  pins.
+  kit alone, and passed every session of both levels in the release run of
+  2.1 (runs/release_2.1.rst). The tile's shift mode is shown and not judged
+  there, since that timer leaves the registers behind the clock gates
+  untimed (section 2). The top's abstract and three timing views link in a
+  wrapper with all 1,765 signal pins.

@@ -75,6 +75,10 @@ A32    attn_array GDS              -3.7      -3.7     +5.1     0         0     n
 A33    attn_array GDS              +3.9      0        +5.1     0         0     n/a          speed_2.0.rst
 A34    attn_array GDS              +0.2      0        +5.1     0         0     n/a          speed_2.0.rst
 A35    attn_array GDS              +14.5     0        +5.0     0         0     7,478.7      release_2.0.rst
+A36    attn_array GDS              +13.6     0        +5.1     0         0     n/a          release_2.1.rst
+T18    attn_tile  GDS              +29.0     0        +2.3     0         0     n/a          release_2.1.rst
+A37    attn_array GDS              +10.9     0        +5.1     0         0     n/a          release_2.1.rst
+A38    attn_array GDS              +33.6     0        +4.8     0         0     7,383.3      release_2.1.rst
 ====== ========== ================ ========= ======== ======== ========= ===== ============ =========================
 
 The hold figures are the unpadded port paths of an ideal clock and are not
@@ -149,3 +153,12 @@ as sign-off reads it. Their DRC count is the router's. A30 missed hold in
 sign-off (-2.9 ps at FF) where its finish report read +5.1 ps. Release 2.0
 rebuilt T17 and A35 from a fresh clone and signed them off
 (runs/release_2.0.rst).
+
+A36 to A38 and T18 belong to release 2.1 and carry its reset repairs in the
+sources (runs/release_2.1.rst). Their slacks are the flow's at finish on the
+open extractor's parasitics, and their DRC count is the router's. A36 failed
+sign-off's port_buffers check (key_valid met an AND2 ahead of its buffer).
+T18 and A37 froze the nets between ports and buffers at both levels, in a
+scratch build that was not kept; A38 freezes them at the top alone, with
+tile T17. Release 2.1 rebuilt T17 and A38 from a fresh clone and signed them
+off.
